@@ -1,0 +1,326 @@
+BAYBERRY-BWP specification
+==========================
+
+BAYBERRY-BWP sits between the DPU fabric and the CXL controller of the x16 host
+port. It takes CXL.io memory requests and CXL.cache D2H requests from the
+fabric, queues them per tenant and class, and sends one 64-byte request per
+core cycle to the link in weighted fair order, within credit and quota.
+Responses come back from the link, find their request in a tracker, return its
+credit and go to the fabric. Snoop responses from the fabric bypass the queues
+but never pass a coherent write to the same line that the fabric gave us
+earlier.
+
+The block is one level, ``bayberry_bwp``, implemented flat. Ports, header
+formats, registers and the outcome of every conflict are in the interface
+description (BAYBERRY-BWP interface). This document explains how the block
+works inside and derives its main sizes and margins.
+
+Throughput and sizes
+--------------------
+
+One request per core cycle of 64 bytes at 900 MHz is 57.6 GB/s, and the
+response path carries the same. The link clock runs at 1.0 GHz and moves one
+576-bit word a cycle, so the link has 10% more slots than the core can fill.
+Snoop responses use those spare slots.
+
+=====================  ==============================  ===========================================
+Item                   Size                            Reason
+=====================  ==============================  ===========================================
+Header queues          2 x TENANTS queues, 8 deep      two 128x64 macros, one per class
+                       (4 deep above 16 tenants)
+Match table            32 entries, 2 per tenant        fixed share per tenant (1 above 16 tenants)
+Tags                   1,024 in four banks of 256      covers the link round trip at full rate
+Egress                 32 requests                     24 cycles of fabric data latency plus the
+                                                       pipeline, see below
+Transmit FIFO          64 x 576 bits                   nine 64x64 macros
+Receive FIFO           64 x 576 bits                   nine 64x64 macros
+Snoop FIFO             8 x (64 + 7) bits, flops        crossing for snoop responses
+Credit pools           4 pools, 10-bit counters        IO_P, IO_NP, CACHE_REQ, CACHE_DATA
+=====================  ==============================  ===========================================
+
+Request path
+------------
+
+We number the cycles of one request from its grant in cycle G.
+
+#. **Ingress** (``bwp_ingress``). The header is accepted at the pin into an
+   input register. The queue's ready bit was registered a cycle earlier and
+   already counted every header in flight, so the input register never needs
+   to stall. A CXL.cache write also claims a match table entry of its tenant
+   here.
+#. **Enqueue** (``bwp_hdr_queues``). The header is written into its class's
+   128x64 macro at ``queue * depth + tail``. Type bits (write, needs tag,
+   pools, match entry) go into flops beside it, so the scheduler never needs
+   the macro to decide eligibility. The header becomes eligible in the cycle
+   after the macro write, so a macro never reads the address it writes in the
+   same cycle.
+#. **Grant** (``bwp_sched``, cycle G). One queue is picked, see Scheduling.
+#. **Header read** (G+1). The registered grant selects the queue's head
+   address, and the macro reads it at the end of G+1.
+#. **Header out** (G+2). The macro data is registered together with the type
+   bits.
+#. **Tag and egress** (G+3). A tag is taken from a bank prefetch, the tracker
+   entry is written, the egress entry is written, and a write grant notice is
+   queued for writes.
+#. **Merge** (``bwp_egress``). The egress keeps requests in grant order. The
+   oldest one leaves when it is a read, or when its write data beat has
+   arrived. It is written into the transmit FIFO with its header in bits
+   575:512, and its tag is marked sent.
+#. **Link** (``bwp_async_fifo``). The link side reads the FIFO into the
+   ``lnk_tx_data`` output register, ahead of which snoop responses may be
+   merged.
+
+Egress depth and fabric latency
+-------------------------------
+
+A write's egress entry is taken at G+3 (reserved at G) and released when the
+write is merged into the transmit FIFO. The notice leaves at G+4 at the
+earliest, the fabric returns the beat L cycles after taking it, the ingress
+registers it (one cycle) and the merge writes it one cycle later. The entry is
+therefore held for L + 7 cycles counted from G. With one grant per cycle, the
+egress holds L + 7 requests in steady state, and the 32 entries cover
+L = 24 with one cycle to spare for a stalled notice. A slower fabric only slows
+grants, because the scheduler sees the egress space flag (R1 of the design
+review) and stops.
+
+Scheduling
+----------
+
+The scheduler grants one request per core cycle, and the grant changes the
+next cycle's eligibility, so the whole decision is one loop that must close in
+one core cycle. We keep that loop short by computing everything we can a cycle
+ahead.
+
+Each queue keeps two registered flags: ``eligible`` (it can be granted now)
+and ``eligible_after`` (it can still be granted after one more grant). Both
+are computed from the queue's count, tokens, deficit and the needs of its
+head and of the entry behind its head. Each shared resource keeps two
+registered flags, at least one and at least two left, computed from its
+counter less the grants in flight. The resources are the four credit pools,
+the free tags and the egress space.
+
+The loop in cycle G is:
+
+#. For each queue, take ``eligible_after`` if it was granted in G-1, else
+   ``eligible``.
+#. For each resource, take its at-least-two flag if the grant of G-1 used it,
+   else its at-least-one flag.
+#. AND each queue's flag with the flags of the resources its head needs.
+#. If any promoted queue is eligible, pick among the promoted ones, else pick
+   among all. The pick rotates from the round-robin pointer.
+#. Register the one-hot grant and the next pointer.
+
+Counters (queue count, tokens, deficit, pools, tags, egress space) are updated
+a cycle later, from the registered grant. The pointer stays on the granted
+queue while its deficit allows another grant, and moves past it otherwise.
+When no backlogged queue has deficit left, a new round adds each queue's
+weight to its deficit.
+
+Token buckets (``bwp_quota``) add ``QCFG_RATE / 256`` tokens per cycle up to
+``QCFG_BURST`` whole tokens and take one per grant. A queue needs a whole
+token to be eligible unless it is promoted. The bucket is kept as a signed
+fixed-point number with 8 fraction bits and may go down to ``-1024`` whole
+tokens through promoted grants.
+
+Credits
+-------
+
+``bwp_credit`` keeps four pools: IO_P (posted CXL.io writes), IO_NP (CXL.io
+reads), CACHE_REQ (every CXL.cache request) and CACHE_DATA (CXL.cache writes,
+which carry a line). A grant takes one credit from each pool its request
+needs. Completions return their request's credits at the response stage, and
+every link message's credit field returns IO_P credits. A pool never goes
+below zero (R1) and never above its initial value. The pools also count the
+credits held by requests between grant and transmit FIFO write, which the
+reload after a link reset needs.
+
+Tags and the tracker
+--------------------
+
+``bwp_tracker`` holds 1,024 entries of 34 bits in four single-port 256x34
+macros. Tag bits 1:0 select the bank. An entry holds the request's opcode,
+tenant, ``req_id`` and class. Two 1,024-bit maps track tags: ``free`` (set
+when a tag is freed, cleared when it is given out) and ``sent`` (set when the
+request is written into the transmit FIFO, cleared when the tag is freed).
+Posted writes take no tag (R2 of the design review), because nothing would
+ever free it.
+
+Each bank can take one access a cycle. The response stage reads a bank to look
+up a completion, and the grant pipeline writes a bank when it allocates a tag.
+Each bank keeps a prefetch of two free tags found by a priority encoder over
+its part of the free map. The allocator takes a tag from a bank other than the
+one the response stage reads in that cycle. When no other bank has a prefetched
+tag, the allocation takes the bank and the response stage holds for one cycle.
+
+Responses
+---------
+
+``bwp_resp`` reads the receive FIFO, decodes the header, looks up the tag
+(one macro read), returns the credits and frees the tag, and drives the fabric
+response register. A completion whose tag is not both allocated and sent is
+dropped and counted. A credit-only message only returns credits. Credit fields
+are honoured in every message.
+
+Snoop responses
+---------------
+
+A CXL.cache write enters the match table (``bwp_snoop_match``) when it is
+accepted at the pin. Its tenant's ready bit falls while its share of the table
+is used up, counting writes in flight, so every accepted coherent write has an
+entry (R3). The entry stays valid until the write is merged into the transmit
+FIFO. Keeping it past the grant matters because a granted write can wait in
+the egress for its data for many cycles.
+
+When a snoop response is accepted, it takes a snapshot: a 32-bit vector of the
+valid entries with the same line, including a write accepted at the same
+edge. The response then waits in a four-entry pending buffer, in order. Every
+queue that holds a write of a pending snapshot that is not yet granted is
+promoted (R5): it is eligible without tokens or deficit, keeping only the
+credit, tag and egress checks. Its grants are still charged. As entries
+retire at the transmit FIFO write, their bits clear. A response whose
+snapshot is empty enters the snoop FIFO, stamped with the transmit FIFO's
+current write index. That index is at or past every write of its snapshot and
+every request already in the transmit FIFO.
+
+The snoop FIFO (``bwp_snoop_fifo``) is 8 entries of 64-bit header and 7-bit
+stamp in flops, with Gray pointers into the link domain. On the link side a
+response at its head is ready once the transmit FIFO read index has reached
+its stamp. A ready response takes the next link cycle in which the output
+register can load, ahead of transmit FIFO data. This bounds its wait even
+when the transmit FIFO never runs empty (for example when ``lnk_tx_ready`` is
+high in only 85% of cycles). Snoop responses stay in acceptance order.
+
+Uncontended snoop latency. The response is registered at the pin (edge 0),
+compared against the table (edge 1), written into the snoop FIFO with its
+Gray pointer (edge 2), synchronized by two link flops, and loaded into the
+output register at the next link edge. That is two core cycles, up to one link
+cycle of phase, two synchronizer cycles and the output load: at most
+2.222 + 1 + 2 + 1 = 6.2 ns, against the limit of 9.444 ns (four core plus five
+link cycles).
+
+The link side
+-------------
+
+Each ``bwp_async_fifo`` holds 64 words of 576 bits in nine 64x64 two-clock
+macros, with 7-bit Gray pointers crossing through two-flop synchronizers. The
+words are read only under a synchronized pointer, so they are stable when
+read. The transmit FIFO's read side and the snoop merge drive the
+``lnk_tx_valid`` and ``lnk_tx_data`` registers. The receive FIFO's write side
+takes ``lnk_rx_data`` into an input register and lowers ``lnk_rx_ready`` while
+the FIFO has fewer than four free words.
+
+Configuration, quiet time and resets
+------------------------------------
+
+``bwp_cfg_port`` runs the four-phase handshake on ``cfg_clk`` and passes each
+access to ``bwp_regs`` in the core domain through a request level and an
+acknowledge level, each through a two-flop synchronizer. Address and data are
+held stable while the request is high.
+
+``bwp_regs`` also runs the quiet timer. After a core reset ``CTRL.ENABLE`` is
+0. Software programs ``QUIET_CYCLES``, the credit pools and the queues, and
+writes ``CTRL.ENABLE``. The quiet time of ``QUIET_CYCLES`` core cycles then
+starts, during which no grant is made, completions and credit returns are
+dropped and counted, and fabric write data beats are accepted and discarded.
+At its end the credit pools are loaded and grants begin. Because the registers
+are cleared by the core reset together with everything else, the quiet time
+always counts from a value that software wrote after the reset, never from a
+reset default.
+
+A link reset is seen in the core domain through its own reset synchronizer.
+While it is asserted, and until the sweep and the quiet time have ended, the
+egress writes nothing into the transmit FIFO and no grant is made. Once the
+response stage is empty, the tracker walks its sent map and answers every
+sent tag with a status 11 response, returning its credits and freeing the
+tag. The quiet time then runs from the end of the link reset. At its end each
+pool is loaded with its initial value less the credits held by requests still
+in the egress, so credits of posted writes lost in the reset come back.
+
+Both FIFOs and the snoop FIFO are reset by either domain's reset, asserted
+asynchronously into both domains and released by each domain's own two-flop
+synchronizer, so both sides hold their pointers at zero together.
+
+Clocks and test
+---------------
+
+==============  ======================================  ==========  =======================
+Clock           Source                                  Period      Modes
+==============  ======================================  ==========  =======================
+core_clk        port ``core_clk``                       1.111 ns    func, shift, capture
+link_clk        port ``link_clk``                       1.000 ns    func, shift, capture
+cfg_clk         port ``cfg_clk``                        5.000 ns    func
+scan_clk        port ``scan_clk``                       10.000 ns   func, shift, capture
+core_clk_occ    output of OCC A, master ``core_clk``    1.111 ns    capture
+link_clk_occ    output of OCC B, master ``link_clk``    1.000 ns    capture
+==============  ======================================  ==========  =======================
+
+Each OCC (``bwp_occ``) has a clock gate on its fast clock and a clock mux
+between the gated fast clock and ``scan_clk``, both kit cells behind
+wrappers. In functional mode (``scan_mode`` low) the gate is open and the mux
+passes the fast clock. In shift (``scan_mode`` and ``scan_en`` high) the mux
+passes ``scan_clk``. In capture (``scan_mode`` high, ``scan_en`` low) each
+rising edge of ``scan_clk`` toggles a trigger flop, the toggle is synchronized
+into the fast clock, and a two-bit counter opens the gate for exactly two fast
+cycles: one launch and one capture pulse.
+
+The mux select is not ``scan_en``. It is ``scan_mode`` ANDed with a register
+that takes ``scan_en`` through a two-flop synchronizer on the falling edge of
+the free-running fast clock. The select therefore changes only while the fast
+clock is low, and the test protocol keeps ``scan_clk`` low and the gate
+closed at that time (R10).
+
+Test protocol:
+
+#. ``scan_mode`` is set before the first shift and held through the test.
+#. ``scan_en`` changes only in a ``scan_clk`` period with no pulse, and that
+   period is followed by another period with no pulse.
+#. After shifting, ``scan_en`` falls, and the trigger (one ``scan_clk``
+   pulse) comes at least one full period later.
+#. ``scan_en`` rises at least one full period after the trigger, and the
+   first shift edge comes at least one full period after that.
+
+The OCC's control flops (trigger, synchronizers, counter, select) are not on
+the scan chains. The cfg domain is clocked by ``cfg_clk`` in functional mode
+and by ``scan_clk`` in test, through its own clock mux selected by
+``scan_mode``.
+
+Each domain's reset synchronizer asserts asynchronously and releases through
+two flops. With ``scan_mode`` high the synchronizer is bypassed and the pin
+drives the domain reset directly, so the tester controls it. Functional flops
+use synchronous reset, because the kit has no scan flop with an asynchronous
+reset.
+
+Scan chains hold at most 400 flops each and never mix domains. The chain
+count comes from the first synthesis: 40 core, 7 link and 1 cfg chain,
+``scan_in[39:0]`` and ``scan_out[39:0]`` for the core, ``[46:40]`` for the link
+and ``[47]`` for the cfg domain. No chain ends on a synchronizer's first
+stage.
+
+Unit boundaries
+---------------
+
+The units talk through registered signals wherever the plan allows. The main
+boundaries:
+
+=====================  =====================  ================================================================
+From                   To                     Signals
+=====================  =====================  ================================================================
+``bwp_ingress``        ``bwp_hdr_queues``     accepted header and its queue, per class, one cycle after the pin
+``bwp_ingress``        ``bwp_snoop_match``    accepted CXL.cache write (line, tenant), accepted snoop response
+``bwp_hdr_queues``     ``bwp_sched``          per queue: count flags, head and next-entry needs
+``bwp_quota``          ``bwp_sched``          per queue: token flags (at least one, at least two)
+``bwp_snoop_match``    ``bwp_sched``          per queue: promoted
+``bwp_credit``         ``bwp_sched``          per pool: at least one, at least two credits
+``bwp_tracker``        ``bwp_sched``          free tags: at least one, at least two
+``bwp_egress``         ``bwp_sched``          egress space: at least one, at least two
+``bwp_sched``          all of the above       registered grant (queue, class, resources used), a cycle after G
+``bwp_hdr_queues``     ``bwp_egress``         header out at G+2 with its type bits and match entry
+``bwp_egress``         ``bwp_tracker``        tag allocation and entry write, sent marks
+``bwp_egress``         ``bwp_snoop_match``    retire (match entry) at the transmit FIFO write
+``bwp_egress``         ``bwp_credit``         pools of each request written into the transmit FIFO
+``bwp_async_fifo``     ``bwp_snoop_match``    transmit FIFO write index
+``bwp_snoop_match``    ``bwp_snoop_fifo``     snoop response header and stamp
+``bwp_resp``           ``bwp_credit``         credits returned per pool
+``bwp_resp``           ``bwp_tracker``        lookup and free
+``bwp_regs``           all                    configuration, ``grant_enable``, quiet, pool load
+=====================  =====================  ================================================================

@@ -211,7 +211,7 @@ Bits        Field     Meaning
 ==========  ========  ===================================================
 63:60       opcode    snoop response opcode, carried to the link unchanged
 59:48       uqid      CXL.cache UQID of the snoop, carried unchanged
-47:39       reserved  carried unchanged
+47:39       reserved  bits 45:39 are carried unchanged, 47:46 are dropped
 38:0        line      line address
 ==========  ========  ===================================================
 
@@ -347,13 +347,14 @@ Scheduling
 
 In each core cycle the scheduler grants at most one request, from the head of
 one queue. A queue is eligible when it holds a header, its token bucket holds
-at least one whole token (or the queue is promoted), its deficit is positive
-(or it is promoted), and every credit pool that its head needs has a credit,
-a tag is free if the head needs one, and the egress has room. Among eligible
-queues, promoted queues go first. Otherwise the pick rotates over the ``Q``
-queues from a round-robin pointer. A queue keeps the pointer while its deficit
-lasts (deficit-weighted round robin): each round gives a queue ``WEIGHT``
-grants, and a new round starts when no eligible queue has deficit left. A
+at least one whole token (or the queue is promoted), every credit pool that
+its head needs has a credit, a tag is free if the head needs one, and the
+egress has room. Among eligible queues, promoted queues go first, then queues
+with deficit left in the current round, then any. The pick rotates over the
+``Q`` queues from a round-robin pointer. A queue keeps the pointer while its
+deficit lasts (deficit-weighted round robin): each round gives a queue
+``WEIGHT`` grants, and a new round starts when no eligible queue has deficit
+left. A
 grant costs one token and one deficit unit, promoted or not, so a bucket can
 go below zero. With every queue backlogged and unlimited tokens, each queue's
 share of the grants is its weight over the sum of weights, to within one

@@ -111,13 +111,19 @@ The loop in cycle G is:
 #. Register the one-hot grant and the next pointer.
 
 Counters (queue count, tokens, deficit, pools, tags, egress space) are updated
-a cycle later, from the registered grant. The pointer stays on the granted
-queue while its deficit allows another grant, and moves past it otherwise.
-When no backlogged queue has deficit left, a new round adds each queue's
-weight to its deficit.
+a cycle later, from the registered grant. The deficit orders the pick rather
+than gating it: queues with deficit left go before queues without. The
+pointer stays on the granted queue while its deficit allows another grant,
+and moves past it otherwise. When no eligible queue has deficit left, the
+pick goes to any eligible queue and a new round starts in that same cycle,
+setting each queue's deficit to its weight, so a round change costs no
+grant. A promoted grant at zero deficit charges nothing.
 
 Token buckets (``bwp_quota``) add ``QCFG_RATE / 256`` tokens per cycle up to
-``QCFG_BURST`` whole tokens and take one per grant. A queue needs a whole
+``QCFG_BURST`` whole tokens plus one cycle's refill, and take one per grant.
+The extra refill keeps a bucket of depth 1 from losing a refill on every
+grant, so a queue at a quarter-token rate really gets a grant every four
+cycles. A queue needs a whole
 token to be eligible unless it is promoted. The bucket is kept as a signed
 fixed-point number with 8 fraction bits and may go down to ``-1024`` whole
 tokens through promoted grants.
@@ -159,7 +165,14 @@ Responses
 (one macro read), returns the credits and frees the tag, and drives the fabric
 response register. A completion whose tag is not both allocated and sent is
 dropped and counted. A credit-only message only returns credits. Credit fields
-are honoured in every message.
+are honoured in every message. If a reset empties the receive FIFO between a
+completion's header and its line, the completion has already freed its tag,
+so it is answered with status 11 and no data.
+
+The link-reset sweep offers all 1,024 tags through the response stage's
+lookup port and answers those still marked sent. It starts a few cycles after
+the link goes down, once the response stage is idle, and takes about 1,030
+core cycles.
 
 Snoop responses
 ---------------

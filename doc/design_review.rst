@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and had only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. A second reading of the
+plan against the requirements added six cases (S1 to S6). Every finding below
+was accepted, and the specification carries its fix. No requirement was
+eased.
+
+The last column names the bench run (``+test=NAME``), layout run or check
+that covers the finding. Its result is in the README's table and in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A pool holds one credit and two queues need it. Both look eligible,
+       one is granted in cycle t and the other in t+1 before the counter has
+       moved, so two requests go out on one credit. Free tags and egress
+       space have the same gap.
+     - Each shared resource keeps registered at-least-one and at-least-two
+       flags, counted less the grants in flight. A resource used by this
+       cycle's grant offers its at-least-two flag next cycle.
+     - ``limits``: a pool at one credit with two backlogged queues, 1,023
+       tags outstanding, an egress one entry from full. Assertions on every
+       pool, tag and egress count in every run.
+   * - R2
+     - high
+     - Posted CXL.io writes never get a response, so tags given to them are
+       never freed and the block stops after 1,024 writes.
+     - Posted writes take no tag. Their IO_P credits come back in the credit
+       field of link messages. The interface description states how many
+       link messages answer each request type.
+     - ``posted``: over 4,096 posted writes mixed with reads at full rate.
+   * - R3
+     - high
+     - A writeback waits in the ingress without a match entry while a snoop
+       response to its line passes it.
+     - A coherent write takes its match entry when it is accepted at the
+       pin. The tenant's ready bit falls early enough that every accepted
+       write has an entry.
+     - ``snoop_order``: a writeback accepted just before and at the same
+       edge as a snoop response. Ordering checker in every run. Message
+       model in ``make model``.
+   * - R4
+     - high
+     - One tenant held by its quota blocks every other tenant of its class
+       behind a single ready signal.
+     - A registered ready bit per queue at the fabric port.
+     - ``isolation``: a tenant at a 10% quota and an unlimited one,
+       presented alternately. The unlimited tenant's share is measured
+       against its weight.
+   * - R5
+     - high
+     - A snoop response waits for a write behind reads in the queue of a
+       tenant whose bucket is empty, for hundreds of cycles or forever.
+     - A promoted queue is eligible without tokens or deficit and keeps only
+       the credit check. Its grants are charged.
+     - ``isolation``: a rate-zero tenant holds a matching write, and the
+       snoop response must reach the link within its bound.
+   * - R6
+     - high
+     - About 1,170 bus nets cross the 29 um band under the FIFO rows, which
+       has about 1,050 tracks. Global routing overflows.
+     - The transmit data routes over the FIFO rows on M6 and M7. The
+       floorplan script states a track budget for each band.
+     - Global route of the first placement: overflow, congestion map and
+       picture in ``runs/``.
+   * - R7
+     - medium
+     - Snoop responses sent through the transmit FIFO take request slots,
+       so full-rate writes with a snoop response every ten cycles fall to
+       52.4 GB/s.
+     - Snoop responses cross in their own FIFO and take idle link cycles.
+       Credit returns ride in response headers.
+     - ``workload``: full-rate writes with a snoop response every ten
+       cycles must still give 57.6 GB/s.
+   * - R8
+     - high
+     - After a core reset alone, a read reuses tag 0 and receives the stale
+       completion of the old tag 0. The pools restart while the link still
+       holds old credits.
+     - After a core reset no grant for a programmable quiet time. Link
+       messages in that time are dropped and counted. The pools are loaded
+       when it ends.
+     - ``reset_core``: core reset in mid-traffic, the link model answering
+       old tags afterwards, and a request in the first cycle after the
+       reset.
+   * - R9
+     - high
+     - After a link reset the error sweep answers a write that waits in the
+       egress, its tag is reused, and its real completion lands on the new
+       request.
+     - A sent map marks tags written into the transmit FIFO. The sweep
+       answers only sent tags, once the response stage is empty. Transmit
+       writes are held until the sweep and the quiet time end.
+     - ``reset_link``: link reset in mid-traffic with writes waiting for
+       data. Every request gets exactly one response.
+   * - R10
+     - high
+     - ``scan_en`` may rise while ``scan_clk`` is high, and a mux select that
+       follows it cuts the at-speed pulses and adds an edge.
+     - The select is registered and changes only while both mux inputs are
+       low. The specification gives the test protocol.
+     - OCC check for both OCCs, with the earliest and latest ``scan_en``
+       edges and the trigger at both synchronizer phases.
+   * - R11
+     - medium
+     - Flops become scan flops after the floorplan, so utilization measured
+       before the swap is 4 points off.
+     - Starting utilization is measured after the swap, with flops at the
+       scan flop's area.
+     - Floorplan check in CI, which reports utilization after the swap.
+   * - R12
+     - medium
+     - The kit's two-clock macro views carry about 5 mW of internal power
+       at our clock rates, and sign-off adds the specification's 2.5 mW on
+       top.
+     - Sign-off reads run-time copies of the macro views without internal
+       power. The grid over the FIFO field is still sized for 5.2 mW a
+       macro.
+     - Sign-off power and IR report, macro power per instance.
+   * - S1
+     - high
+     - With the link ready in 85% of cycles and posted writes at 0.9 per
+       core cycle, the transmit FIFO never empties, and a snoop response
+       that waits for an idle cycle waits without limit.
+     - A response is stamped with the transmit FIFO's write index. Once the
+       FIFO has been read past the stamp, it takes the next link cycle ahead
+       of requests.
+     - ``snoop_order``: busy link with the 85% ready pattern and a bound on
+       the response's delay.
+   * - S2
+     - high
+     - A granted writeback waits 20 cycles in the egress for its data. A
+       snoop response to its line arrives, finds no match entry, and
+       reaches the link first.
+     - The match entry stays valid until the write is merged into the
+       transmit FIFO.
+     - ``snoop_order``: snoop response five cycles after the grant of a
+       writeback whose data is 20 cycles late.
+   * - S3
+     - high
+     - A link reset loses posted writes in the transmit FIFO. Their credits
+       never come back, and two resets can empty the pool for good.
+     - At the end of the quiet time after a link reset, each pool is loaded
+       with its initial value less the credits held by requests still in
+       the egress.
+     - ``reset_link``: a pool of 64 with 40 posted writes in flight, two
+       link resets, and traffic that still flows after them.
+   * - S4
+     - high
+     - After a link reset the controller can still deliver an old
+       completion, which lands on a new request that reused the swept tag.
+     - A quiet time also follows a link reset: no requests sent, link
+       messages dropped and counted, no swept tag reused until it ends.
+     - ``reset_link``: the link model answers old tags after the reset.
+   * - S5
+     - high
+     - Write data for a notice taken before a core reset arrives after it
+       and is attached to the first write granted afterwards.
+     - In the quiet time after a core reset every write data beat is
+       accepted and discarded. The fabric must return the data of every
+       notice it took before the reset within that time.
+     - ``reset_core``: data beats for old notices arrive after the reset.
+   * - S6
+     - high
+     - A core reset returns the quiet time register to its default, so the
+       quiet time that protects the reset can be shorter than the link's
+       completion timeout.
+     - After a core reset no grant is made until software writes
+       ``CTRL.ENABLE``, and the quiet time counts from that write.
+     - ``reset_core``: no grant before the write, and none until the
+       programmed time has passed after it.

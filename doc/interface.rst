@@ -330,7 +330,7 @@ Address    Name               Access  Reset        Function
 0x002C     ``CREDIT_INIT3``   RW      64           [9:0] initial CACHE_DATA credits
 0x0030     ``CREDIT_AVAIL0``  RO      0            [9:0] IO_P credits available now; 0x0034 to 0x003C likewise for pools 1 to 3
 0x0040     ``TAGS_USED``      RO      0            [10:0] tags outstanding
-0x0044     ``SWEPT``          RO      0            tags answered by link reset sweeps (wraps)
+0x0044     ``SWEPT``          RO      0            responses of status 11 sent after link resets (wraps)
 0x0100     ``QCFG_WEIGHT``    RW      1            at 0x0100 + 0x20 * tenant + 0x10 * class: [7:0] round-robin weight, 0 counts as 1
 0x0104     ``QCFG_RATE``      RW      256          [8:0] tokens added per core cycle, in 1/256 of a request (256: no limit, 0: none)
 0x0108     ``QCFG_BURST``     RW      64           [9:0] bucket depth in requests, 0 counts as 1

@@ -205,11 +205,17 @@ high in only 85% of cycles). Snoop responses stay in acceptance order.
 
 Uncontended snoop latency. The response is registered at the pin (edge 0),
 compared against the table (edge 1), written into the snoop FIFO with its
-Gray pointer (edge 2), synchronized by two link flops, and loaded into the
-output register at the next link edge. That is two core cycles, up to one link
-cycle of phase, two synchronizer cycles and the output load: at most
-2.222 + 1 + 2 + 1 = 6.2 ns, against the limit of 9.444 ns (four core plus five
-link cycles).
+Gray pointer (edge 2), synchronized by two link flops, its readiness
+registered at the next link edge, and loaded into the output register at the
+edge after. That is two core cycles, up to one link cycle of phase, two
+synchronizer cycles, the readiness register and the output load: at most
+2.222 + 1 + 2 + 1 + 1 = 7.2 ns, against the limit of 9.444 ns (four core plus
+five link cycles).
+
+Both fabric and link outputs that wait on a ready input keep a one-word skid
+buffer, so ``lnk_tx_ready``, ``fab_rsp_ready`` and ``fab_wgnt_ready`` each
+enable only an output register and a valid bit. Every port is registered
+inside the block.
 
 The link side
 -------------

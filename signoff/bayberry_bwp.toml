@@ -1,0 +1,90 @@
+include = "signoff/bayberry_bwp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/bayberry_bwp.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# Modes, the functional one first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# SRAM macros: the project's own models, and copies of the kit's Liberty without internal and leakage power
+# (make views), so that power and IR drop count exactly the specification's figure for each macro.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+lib = "build/views/fakeregfile_64x64.lib"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+lib = "build/views/fakeregfile_128x64.lib"
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.v"]
+lib = "build/views/fakeram7_256x34.lib"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.wr_gray", "u_tx_fifo.rd_gray", "u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray"]
+reason = "Gray-coded pointers of the transmit and receive FIFOs, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_snoop_fifo.push_gray", "u_snoop_fifo.pop_gray"]
+reason = "Gray-coded pointers of the snoop response FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request", "u_regs.cfg_acknowledge"]
+reason = "four-phase request and acknowledge levels of the register port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_occ_core.trigger", "u_occ_link.trigger"]
+reason = "capture trigger, a scan_clk toggle that each OCC synchronizes into its fast clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snoop_fifo.entries"]
+reason = "snoop FIFO entries in flops, read on the link side only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.write", "u_cfg_port.address", "u_cfg_port.write_data", "u_regs.cfg_read_data"]
+reason = "register access and read data, held stable while the synchronized request or acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_link_n", "rst_cfg_n"]
+modes = ["shift", "capture"]
+reason = "with scan_mode high the tester drives each domain reset through the synchronizer's bypass, in step with scan_clk"
+
+# Scan is stitched in the layout, so the synthesized netlist and the RTL are compared with it off.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, and the RTL ties the scan outputs low"
+
+[power]
+workload = "test=workload"

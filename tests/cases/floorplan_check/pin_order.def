@@ -1,0 +1,28 @@
+# pin_order: written by make_cases.py
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN bayberry_bwp ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 298080 100710 ) ;
+ROW ROW_0 asap7sc7p5t 1080 1080 FS DO 5480 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 1080 99360 N DO 5480 BY 1 STEP 54 0 ;
+COMPONENTS 0 ;
+END COMPONENTS
+PINS 4 ;
+- lnk_tx_data[0] + NET lnk_tx_data[0] + DIRECTION OUTPUT + USE SIGNAL
+  + LAYER M5 ( -12 0 ) ( 12 96 ) + PLACED ( 20000 0 ) N ;
+- lnk_rx_data[0] + NET lnk_rx_data[0] + DIRECTION INPUT + USE SIGNAL
+  + LAYER M5 ( -12 0 ) ( 12 96 ) + PLACED ( 10000 0 ) N ;
+- lnk_tx_data[1] + NET lnk_tx_data[1] + DIRECTION OUTPUT + USE SIGNAL
+  + LAYER M5 ( -12 0 ) ( 12 96 ) + PLACED ( 30000 0 ) N ;
+- lnk_rx_data[1] + NET lnk_rx_data[1] + DIRECTION INPUT + USE SIGNAL
+  + LAYER M5 ( -12 0 ) ( 12 96 ) + PLACED ( 40000 0 ) N ;
+END PINS
+NETS 4 ;
+- lnk_tx_data[0] ( PIN lnk_tx_data[0] ) ;
+- lnk_rx_data[0] ( PIN lnk_rx_data[0] ) ;
+- lnk_tx_data[1] ( PIN lnk_tx_data[1] ) ;
+- lnk_rx_data[1] ( PIN lnk_rx_data[1] ) ;
+END NETS
+END DESIGN

@@ -27,15 +27,43 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "link_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_link_n", "active": "low", "sync": false},
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_link_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb",
@@ -47,19 +75,21 @@
       "tb/bwp_monitor.sv",
       "tb/bwp_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=snoop_latency",
-      "+test=core_reset",
-      "+test=link_reset",
-      "+test=cfg_reset",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=reset_cfg",
       "+test=isolation",
       "+test=limits",
-      "+test=posted_stream",
+      "+test=posted",
       "+test=snoop_order",
       "+test=registers",
       "+test=random +seed=1",
@@ -68,9 +98,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/bwp_model_pkg.sv",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "fakeram7_256x34"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_req_gbps", "claimed": 57.6},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_req_gbps",
+    "claimed": 57.6
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

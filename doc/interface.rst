@@ -206,6 +206,12 @@ notices by order alone.
 Snoop responses
 ---------------
 
+The fabric must return write data for the notices it has taken whatever the
+state of ``fab_snp_ready``, and the CXL controller must accept requests and
+return credits whatever snoop responses it is waiting for. The ordering rule
+below holds a snoop response behind writes, so a fabric that held write data
+back until a snoop response was accepted would deadlock.
+
 ==========  ========  ===================================================
 Bits        Field     Meaning
 ==========  ========  ===================================================

@@ -186,20 +186,38 @@ the egress for its data for many cycles.
 
 When a snoop response is accepted, it takes a snapshot: a 32-bit vector of the
 valid entries with the same line, including a write accepted at the same
-edge. The response then waits in a four-entry pending buffer, in order. Every
+edge and leaving out an entry that retires at that edge. The response then waits in a four-entry pending buffer, in order. Every
 queue that holds a write of a pending snapshot that is not yet granted is
 promoted (R5): it is eligible without tokens or deficit, keeping only the
 credit, tag and egress checks. Its grants are still charged. As entries
-retire at the transmit FIFO write, their bits clear. A response whose
-snapshot is empty enters the snoop FIFO, stamped with the transmit FIFO's
-current write index. That index is at or past every write of its snapshot and
-every request already in the transmit FIFO.
+retire at the transmit FIFO write, their bits clear. The retire pulse comes
+in the cycle after the write, when the write index already counts it, so a
+response whose last write retires in that cycle is stamped past it. A
+response whose snapshot is empty enters the snoop FIFO, stamped with the
+transmit FIFO's current write index. That index is at or past every write of
+its snapshot and every request already in the transmit FIFO.
+
+The match entry's lifetime limits coherent write bandwidth. An entry is held
+from acceptance to the transmit FIFO write, at least L + 9 core cycles for a
+fabric data latency of L (33 cycles at L = 24), and a tenant owns two. One
+tenant can therefore send at most 2 / (L + 9) coherent writes a cycle (about
+3.5 GB/s at L = 24), and twelve tenants together about 0.73 a cycle. Full
+rate with writes needs CXL.io writes in the mix, which take no match entry.
+The protocol models and their decisions are described in BAYBERRY-BWP
+protocol models.
 
 The snoop FIFO (``bwp_snoop_fifo``) is 8 entries of 64-bit header and 7-bit
-stamp in flops, with Gray pointers into the link domain. On the link side a
-response at its head is ready once the transmit FIFO read index has reached
-its stamp. A ready response takes the next link cycle in which the output
-register can load, ahead of transmit FIFO data. This bounds its wait even
+stamp in flops, with Gray pointers into the link domain. On the link side we
+count the words that have been loaded into the ``lnk_tx_data`` output stage,
+not the words read from the macros: a word read from the FIFO but not yet
+loaded must still go before the response. A response at the head is ready
+once that count has reached its stamp, that is once the count less the stamp,
+modulo 128, is below 32. A stamp can lie up to 66 words ahead (a full FIFO and
+the read stage), and the count never runs more than a few words past a stamp,
+because a ready response goes first, so the window of 32 tells the two apart.
+The readiness is registered. A ready response takes the next link cycle in
+which the output stage can load, ahead of transmit FIFO data, and the
+one-word skid of the output stage sits after this merge point. This bounds its wait even
 when the transmit FIFO never runs empty (for example when ``lnk_tx_ready`` is
 high in only 85% of cycles). Snoop responses stay in acceptance order.
 

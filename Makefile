@@ -161,7 +161,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 
 # Continuous integration: the lock, the design and bench, the flow through placement, its equivalence and early checks
 ci-signoff: views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(TOOL_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(TOOL_THREADS)
 
 ci: ci-signoff equivalence-placed early layout-check
 

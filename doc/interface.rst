@@ -139,7 +139,7 @@ Ports
      - in, out
      - SCAN_CHAINS each
      - scan
-     - scan chain ends (48 chains: 40 core, 7 link, 1 cfg)
+     - scan chain ends (48 chains, shared out by flop count: 41 core, 6 link, 1 cfg at 12 tenants); ``scan_out`` is low while ``scan_en`` is low
 
 Fabric request headers
 ----------------------

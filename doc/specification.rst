@@ -327,11 +327,77 @@ drives the domain reset directly, so the tester controls it. Functional flops
 use synchronous reset, because the kit has no scan flop with an asynchronous
 reset.
 
-Scan chains hold at most 400 flops each and never mix domains. The chain
-count comes from the first synthesis: 40 core, 7 link and 1 cfg chain,
-``scan_in[39:0]`` and ``scan_out[39:0]`` for the core, ``[46:40]`` for the link
-and ``[47]`` for the cfg domain. No chain ends on a synchronizer's first
-stage.
+Scan chains hold at most 400 flops each and never mix domains. The 48 scan
+port pairs are shared out by flop count when the chains are stitched: at 12
+tenants that gives 41 core, 6 link and 1 cfg chain, ``scan_in[40:0]`` and
+``scan_out[40:0]`` for the core, ``[46:41]`` for the link and ``[47]`` for
+the cfg domain, with at most 330 flops a chain. The file
+``scan_chains.txt`` of each layout run lists them. No chain ends on a
+synchronizer's first stage. Each ``scan_out`` is the chain's end ANDed with
+``scan_en``, so it is constant outside shift.
+
+Floorplan
+---------
+
+The core is a 3:1 rectangle at 52% starting utilization, counted as cell and
+macro area over the core area with every flop at the scan flop's area (R11).
+The floorplan script computes it from the netlist. At 12 tenants the cells
+come to about 10,620 um2 after the swap and the 24 macros to 6,275 um2, so
+the core is 312.7 by 104.0 um. The plan's estimate of 294 by 98 um assumed
+30,000 logic cells and grew with the netlist (see the runs).
+
+================  =====================================================
+Region            Contents
+================  =====================================================
+north-west        the 18 FIFO macros in two rows of nine, transmit above
+                  receive, pins facing west into 4 um channels, the rows
+                  0.192 um apart
+north-east        the two queue macros and four tracker macros in pairs
+                  back to back (R0 then MY), pins facing outwards, with
+                  soft blockages 2 to 7 um out from each pin edge
+south strip       about 12 um deep: port registers and their buffers
+                  only, link in the west half and fabric in the east half
+middle            scheduler, quota, match table, tracker and egress
+                  logic, between the fabric registers and the macros
+================  =====================================================
+
+The link pins (1,156) fill the west half of the south edge and the fabric
+pins (1,330 at 12 tenants) the east half, on M5 with M3 where M5 alone is too
+dense. Both orders are written out in ``flow/pins_link.tcl`` and
+``flow/pins_fabric.tcl``. ``core_clk`` enters at the west end of the fabric
+half with OCC A beside it, ``link_clk`` in the middle of the link half with
+OCC B beside it, and the register port, scan pins, ``cfg_clk``,
+``scan_clk`` and ``rst_cfg_n`` use the north edge.
+
+Each band has a track budget that the global route is held to: the band
+under the FIFO rows carries the 576 receive bits on 1,218 free M4 and M6
+tracks, the FIFO field carries the 576 transmit bits over the macros on 756
+free M6 tracks (R6), and the east half carries the fabric buses on 9,663 free
+M3, M5 and M7 tracks. The global route counts every wire that crosses a
+band's cut line, local wiring included, against those tracks.
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows. M5 straps (0.12 um every 5.4 um) and M6
+straps (0.288 um every 5.4 um) cover the core, and M5 straps every 2.16 um
+run over the macros, sized for about 5.2 mW a FIFO macro. M6 and M8 both run
+horizontally, so M7 straps (0.544 um every 21.6 um) join them. M8 and M9
+straps (1.6 um every 21.6 um) are the block's supply pins. Signals route on
+M1 to M7.
+
+Clock trees
+-----------
+
+Each fast clock's tree starts at its OCC near the south edge and uses LVT
+buffers, with wire values of M6 and M7 for its trunks. The SRAM clock pins
+are taken off the tree while it is built and then each gets a buffer of its
+own, fed two levels above the leaf of the nearest flop of its domain and
+placed in the first row below its macro column, so the macro's clock arrives
+a little before the flops' and covers part of its 50 ps input hold. The
+targets are an insertion delay of at most 350 ps from the clock pin to every
+flop and macro, OCC included, and at most 80 ps of skew within each fast
+domain in func and capture.
 
 Unit boundaries
 ---------------

@@ -156,8 +156,13 @@ early: $(PLACED_DEF) views
 early-synth: $(SYNTH_NETLIST) views
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early_synth -j $(TOOL_THREADS)
 
+# The whole sign-off, then the project's own checks of what it does not measure;
+# the checks run even when the command fails, and either failure fails the target.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
-	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) || status=$$?; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # Continuous integration: the lock, the design and bench, the flow through placement, its equivalence and early checks
 ci-signoff: views
@@ -173,3 +178,6 @@ model:
 	@echo "model/murphi/model.mk is missing"
 	@exit 1
 endif
+
+# The project's own checks of the layout and the test logic
+include scripts/checks.mk

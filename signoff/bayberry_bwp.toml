@@ -88,3 +88,14 @@ reason = "scan flops and chains are added after synthesis, and the RTL ties the 
 
 [power]
 workload = "test=workload"
+
+# Port bits that the interface description fixes
+[[allow]]
+what = "constant_output"
+names = ["fab_rsp_hdr[0]", "fab_rsp_hdr[1]", "fab_rsp_hdr[2]", "fab_rsp_hdr[3]", "fab_rsp_hdr[4]", "fab_rsp_hdr[5]", "fab_rsp_hdr[6]", "fab_rsp_hdr[7]", "fab_rsp_hdr[8]", "fab_rsp_hdr[9]", "fab_rsp_hdr[10]", "fab_rsp_hdr[11]", "fab_rsp_hdr[12]", "fab_rsp_hdr[13]", "fab_rsp_hdr[14]", "fab_rsp_hdr[15]", "fab_rsp_hdr[16]", "fab_rsp_hdr[17]", "fab_rsp_hdr[18]", "fab_rsp_hdr[19]", "fab_rsp_hdr[20]", "fab_rsp_hdr[21]", "fab_rsp_hdr[22]", "fab_rsp_hdr[23]", "fab_rsp_hdr[24]", "fab_rsp_hdr[25]", "fab_rsp_hdr[26]", "fab_rsp_hdr[27]", "fab_rsp_hdr[28]", "fab_rsp_hdr[29]", "fab_rsp_hdr[30]", "fab_rsp_hdr[31]", "fab_rsp_hdr[32]", "fab_rsp_hdr[33]", "fab_rsp_hdr[34]"]
+reason = "the response header's bits 34 to 0 are zero by the interface description; the fabric bridge's header format keeps them for later use"
+
+[[allow]]
+what = "unread_input"
+names = ["fab_snp_hdr[46]", "fab_snp_hdr[47]"]
+reason = "the link header has room for the snoop response's reserved bits 45 to 39 only, so bits 47 and 46 are dropped as the interface description states"

@@ -124,14 +124,19 @@ SCAN_CASE = $(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(SCAN_CASE_DIR
 # SPEF is read where there is one for the layout's own folder; otherwise the
 # routed wires are extracted.
 CLOCK_DEF ?= $(CHECK_LAYOUT)/final.def
-CLOCK_SPEF ?= $(if $(filter $(LAYOUT_DIR),$(CHECK_LAYOUT)),$(wildcard $(BUILD)/signoff/*/parasitics/*.spef))
+# Sign-off writes one SPEF a corner (SS.spef, FF.spef); each session reads its corner's.
+CLOCK_SPEF_DIR ?= $(if $(filter $(LAYOUT_DIR),$(CHECK_LAYOUT)),$(wildcard $(BUILD)/signoff/bayberry_bwp/parasitics))
 CLOCK_DIR ?= $(CHECKS_DIR)/clock/$(CHECK_NAME)
 CLOCK_RUNS = slow,func slow,capture fast,func fast,capture
 
 clock-check:
 	rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
 	@for run in $(CLOCK_RUNS); do \
-	  DEF=$(CLOCK_DEF) SPEF="$(CLOCK_SPEF)" CORNER=$${run%,*} MODE=$${run#*,} LAYOUT_DIR=$(CLOCK_DIR) \
+	  spef=; \
+	  if [ -n "$(CLOCK_SPEF_DIR)" ]; then \
+	    case $${run%,*} in slow) spef=$(CLOCK_SPEF_DIR)/SS.spef ;; fast) spef=$(CLOCK_SPEF_DIR)/FF.spef ;; esac; \
+	  fi; \
+	  DEF=$(CLOCK_DEF) SPEF="$$spef" CORNER=$${run%,*} MODE=$${run#*,} LAYOUT_DIR=$(CLOCK_DIR) \
 	    $(OPENROAD) scripts/check_clocks.tcl > $(CLOCK_DIR)/$${run%,*}_$${run#*,}.log 2>&1 & \
 	done; \
 	wait; \
@@ -149,7 +154,7 @@ clock-check-cases:
 	python3 tests/cases/clock_check/slow_leaf.py $(CLOCK_DEF) $(CLOCK_CASE_DIR)/slow_leaf
 	$(call expect_failure,slow_leaf,$(CLOCK_CASE_DIR)/slow_leaf.log,core: skew,$(CLOCK_CASE))
 
-CLOCK_CASE = $(MAKE) --no-print-directory clock-check CLOCK_DEF=$(CLOCK_CASE_DIR)/slow_leaf/final.def CLOCK_SPEF= \
+CLOCK_CASE = $(MAKE) --no-print-directory clock-check CLOCK_DEF=$(CLOCK_CASE_DIR)/slow_leaf/final.def CLOCK_SPEF_DIR= \
   CLOCK_DIR=$(CLOCK_CASE_DIR)/slow_leaf/run
 
 # SLVT share of the routed netlist

@@ -111,7 +111,7 @@ that covers the finding. Its result is in the README's table and in
        follows it cuts the at-speed pulses and adds an edge.
      - The select is registered and changes only while both mux inputs are
        low. The specification gives the test protocol.
-     - OCC check for both OCCs, with the earliest and latest ``scan_en``
+     - OCC check (``make occ-check``) for both OCCs, with the earliest and latest ``scan_en``
        edges and the trigger at both synchronizer phases.
    * - R11
      - medium

@@ -5,8 +5,8 @@ R09: the first whole sign-off run
 R08, started at 14:55 with ``signoff run signoff/bayberry_bwp.toml -j 4``
 (1.6d). The run had not finished when this record was written: the checks
 below are those it had judged by then, in its own words. Checks not listed
-(clocks, sdc, constrained, exceptions, power, ir, drc, routing, gatesim,
-mutants, goals, faults, record) had not reported.
+(clocks, sdc, constrained, exceptions, drc, routing, gatesim, mutants,
+goals, faults, record) had not reported.
 
 ============  ======  ==========================================================
 Check         Result  Detail
@@ -38,6 +38,10 @@ slack         PASS    63 of 63: setup, hold, recovery, removal and pulse width
                       met in func, shift and capture at SS, TT and FF with
                       extracted parasitics
 corners       PASS    14 of 14
+power         ERROR   the parasitics did not fit the layout: net
+                      ``scan_out\[45\]_gate`` not found, from the bracketed name
+                      of a scan output gate; the gates are renamed since
+ir            ERROR   not judged, for the same reason
 ============  ======  ==========================================================
 
 The parasitics, electrical and lvs misses come from the layout, not the RTL.

@@ -11,7 +11,9 @@ set aspect_target 3.0
 set strip_depth 11.88
 set macro_halo 1.9
 set channel_width 4.0
-set flush_gap 0.05
+# A gap under one row height (0.27 um) holds no row, so it leaves no short
+# row without taps; the FIFO rows stand 0.192 um apart.
+set flush_gap 0.25
 set chain_limit 400
 set pin_layers {M3 M5 M7}
 set top_signal_layer 7
@@ -582,9 +584,18 @@ proc check_scan {} {
     }
     incr chains
 
+    # The chain end reaches its port directly or through the AND gate that
+    # holds the port low while scan_en is low.
     set reached 0
     if {$net ne "NULL"} {
-      foreach {kind load inversions} [loads_through_buffers $net] {
+      set ends [loads_through_buffers $net]
+      foreach {kind load inversions} $ends {
+        if {$kind eq "pin" && [regexp {^AND2} [master_of [$load getInst]]]
+            && [string match scan_out*_gate [plain [[$load getInst] getName]]]} {
+          lappend ends {*}[loads_through_buffers [[[$load getInst] findITerm Y] getNet]]
+        }
+      }
+      foreach {kind load inversions} $ends {
         if {$kind eq "port" && [$load getName] eq "scan_out\[$index\]"} {
           set reached 1
         }

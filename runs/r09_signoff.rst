@@ -5,8 +5,8 @@ R09: the first whole sign-off run
 R08, started at 14:55 with ``signoff run signoff/bayberry_bwp.toml -j 4``
 (1.6d). The run had not finished when this record was written: the checks
 below are those it had judged by then, in its own words. Checks not listed
-(clocks, sdc, constrained, exceptions, drc, routing, gatesim, mutants,
-goals, faults, record) had not reported.
+(clocks, sdc, constrained, exceptions, drc, mutants, goals, faults, record)
+had not reported.
 
 ============  ======  ==========================================================
 Check         Result  Detail
@@ -42,6 +42,11 @@ power         ERROR   the parasitics did not fit the layout: net
                       ``scan_out\[45\]_gate`` not found, from the bracketed name
                       of a scan output gate; the gates are renamed since
 ir            ERROR   not judged, for the same reason
+routing       FAIL    3 of 6: one Metal Spacing and one Short marker on M4 at
+                      the CXL.io queue macro's pin edge (271.1, 88.4 um), the
+                      short being VSS to net ``_027614_``
+gatesim       PASS    24 of 24: every run on the synthesized and the final
+                      netlist from three random starts and from all ones
 ============  ======  ==========================================================
 
 The parasitics, electrical and lvs misses come from the layout, not the RTL.

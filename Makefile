@@ -158,9 +158,10 @@ early-synth: $(SYNTH_NETLIST) views
 
 # The whole sign-off, then the project's own checks of what it does not measure;
 # the checks run even when the command fails, and either failure fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

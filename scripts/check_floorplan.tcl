@@ -234,8 +234,10 @@ proc check_keepouts {} {
 
 # port strip: port registers, their buffers, the OCCs and taps only
 # Port registers are found once from the ports, through buffers, inverters
-# and at most three logic cells. A register in the strip must be one of its
-# half, and any other cell there must share a net with one, or with a port.
+# and at most three logic cells. A register reached from ports of both
+# halves, such as a response register between the link and the fabric,
+# belongs to both. A register in the strip must be one of its half, and any
+# other cell there must share a net with one, or with a port.
 proc port_registers {} {
   set registers [dict create]
   foreach bterm [$::block getBTerms] {
@@ -264,7 +266,9 @@ proc port_registers {} {
         }
         dict set seen $inst 1
         if {[is_register $inst]} {
-          dict set registers $inst $side
+          if {![dict exists $registers $inst] || $side ni [dict get $registers $inst]} {
+            dict lappend registers $inst $side
+          }
           continue
         }
         set next [expr {$depth + ![is_buffer $inst]}]
@@ -299,7 +303,7 @@ proc shares_port_net {inst side registers} {
     }
     foreach iterm [$net getITerms] {
       set other [$iterm getInst]
-      if {[dict exists $registers $other] && [dict get $registers $other] eq $side} {
+      if {[dict exists $registers $other] && $side in [dict get $registers $other]} {
         return 1
       }
     }
@@ -313,7 +317,7 @@ proc next_to_port {inst side registers} {
   if {[is_buffer $inst]} {
     foreach {kind load inversions} [loads_through_buffers [[$inst findITerm Y] getNet]] {
       if {$kind eq "pin" && [dict exists $registers [$load getInst]]
-          && [dict get $registers [$load getInst]] eq $side} {
+          && $side in [dict get $registers [$load getInst]]} {
         return 1
       }
     }
@@ -330,7 +334,7 @@ proc next_to_port {inst side registers} {
       return 0
     }
     set inst [[$net getFirstOutput] getInst]
-    if {[dict exists $registers $inst] && [dict get $registers $inst] eq $side} {
+    if {[dict exists $registers $inst] && $side in [dict get $registers $inst]} {
       return 1
     }
   }
@@ -353,7 +357,7 @@ proc check_strip {} {
     }
     set half [expr {[um [$box xMax]] <= $::core_middle ? "link" : "fabric"}]
     if {[is_register $inst]} {
-      set fits [expr {[dict exists $registers $inst] && [dict get $registers $inst] eq $half}]
+      set fits [expr {[dict exists $registers $inst] && $half in [dict get $registers $inst]}]
     } else {
       set fits [next_to_port $inst $half $registers]
     }

@@ -14,6 +14,7 @@ SDC_CAPTURE := constraints/capture.sdc
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include model/murphi/model.mk
 
 # Sources, as design.json lists them
@@ -162,7 +163,7 @@ early-synth: $(SYNTH_NETLIST) views
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks layout-check strip-check || status=1; \
 	exit $$status
 
 # Continuous integration: the lock, the design and bench, the flow through placement, its equivalence and early checks

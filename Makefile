@@ -166,9 +166,10 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	$(MAKE) -k checks layout-check strip-check || status=1; \
 	exit $$status
 
-# Continuous integration: the lock, the design and bench, the flow through placement, its equivalence and early checks
+# Continuous integration: the lock, the design, bench, coverage and mutants, the flow through placement,
+# its equivalence and early checks
 ci-signoff: views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(TOOL_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(TOOL_THREADS)
 
 ci: ci-signoff equivalence-placed early layout-check
 

@@ -10,7 +10,9 @@ credit and go to the fabric. Snoop responses from the fabric bypass the queues
 but never pass a coherent write to the same line that the fabric gave us
 earlier.
 
-The block is one level, ``bayberry_bwp``, implemented flat. Ports, header
+The block is one level, ``bayberry_bwp``, implemented flat. There is no
+partition below it, so no flat timing across a hierarchy is needed: sign-off
+times the whole block in one netlist in every mode and corner. Ports, header
 formats, registers and the outcome of every conflict are in the interface
 description (BAYBERRY-BWP interface). This document explains how the block
 works inside and derives its main sizes and margins.

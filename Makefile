@@ -15,6 +15,8 @@ SDC_CAPTURE := constraints/capture.sdc
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+# The pictures' stamps are made by a pattern rule; make must keep them.
+.PRECIOUS: $(LAYOUT_DIR)/%.png.inputs
 -include model/murphi/model.mk
 
 # Sources, as design.json lists them

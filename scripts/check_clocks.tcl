@@ -1,6 +1,7 @@
 # Clock insertion delay and skew of the fast domains on a routed DEF
 
 source $::env(FLOW_DIR)/setup.tcl
+set corner_tag(typical) TT
 
 set def_file $::env(DEF)
 set spef_files $::env(SPEF)

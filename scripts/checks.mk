@@ -127,14 +127,15 @@ CLOCK_DEF ?= $(CHECK_LAYOUT)/final.def
 # Sign-off writes one SPEF a corner (SS.spef, FF.spef); each session reads its corner's.
 CLOCK_SPEF_DIR ?= $(if $(filter $(LAYOUT_DIR),$(CHECK_LAYOUT)),$(wildcard $(BUILD)/signoff/bayberry_bwp/parasitics))
 CLOCK_DIR ?= $(CHECKS_DIR)/clock/$(CHECK_NAME)
-CLOCK_RUNS = slow,func slow,capture fast,func fast,capture
+CLOCK_RUNS = slow,func slow,capture typical,func typical,capture fast,func fast,capture
 
 clock-check:
 	rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
 	@for run in $(CLOCK_RUNS); do \
 	  spef=; \
 	  if [ -n "$(CLOCK_SPEF_DIR)" ]; then \
-	    case $${run%,*} in slow) spef=$(CLOCK_SPEF_DIR)/SS.spef ;; fast) spef=$(CLOCK_SPEF_DIR)/FF.spef ;; esac; \
+	    case $${run%,*} in slow) spef=$(CLOCK_SPEF_DIR)/SS.spef ;; typical) spef=$(CLOCK_SPEF_DIR)/TT.spef ;; \
+	      fast) spef=$(CLOCK_SPEF_DIR)/FF.spef ;; esac; \
 	  fi; \
 	  DEF=$(CLOCK_DEF) SPEF="$$spef" CORNER=$${run%,*} MODE=$${run#*,} LAYOUT_DIR=$(CLOCK_DIR) \
 	    $(OPENROAD) scripts/check_clocks.tcl > $(CLOCK_DIR)/$${run%,*}_$${run#*,}.log 2>&1 & \
@@ -143,7 +144,7 @@ clock-check:
 	failed=0; \
 	for run in $(CLOCK_RUNS); do \
 	  log=$(CLOCK_DIR)/$${run%,*}_$${run#*,}.log; \
-	  grep -E '^(slow|fast|FAIL|parasitics|sinks|clock check| +skew)' $$log; \
+	  grep -E '^(slow|typical|fast|FAIL|parasitics|sinks|clock check| +skew)' $$log; \
 	  grep -q '^clock check: passed' $$log || failed=1; \
 	done; \
 	exit $$failed

@@ -74,7 +74,9 @@ that covers the finding. Its result is in the README's table and in
      - The transmit data routes over the FIFO rows on M6 and M7. The
        floorplan script states a track budget for each band.
      - Global route of the first placement: overflow, congestion map and
-       picture in ``runs/``.
+       picture in ``runs/``. The track budget of each band is checked at
+       every global route (R12: band 1,048 of 1,218 tracks, field 616 of
+       756, east 7,906 of 9,663, no overflow).
    * - R7
      - medium
      - Snoop responses sent through the transmit FIFO take request slots,
@@ -128,7 +130,8 @@ that covers the finding. Its result is in the README's table and in
      - Sign-off reads run-time copies of the macro views without internal
        power. The grid over the FIFO field is still sized for 5.2 mW a
        macro.
-     - Sign-off power and IR report, macro power per instance.
+     - Sign-off power and IR report, macro power per instance (R11: 2.14%
+       drop on VDD and 2.12% on VSS at 101 mW).
    * - S1
      - high
      - With the link ready in 85% of cycles and posted writes at 0.9 per

@@ -5,24 +5,35 @@ One row per run that decided something. Slack is the worst setup slack of
 the slow corner in functional mode, hold the worst hold slack over all modes
 and corners, both in ps and from the stage's own timing (synthesis estimate,
 layout estimate after placement or routing) unless the row says sign-off.
-Area is the cell area of the netlist at that stage in um2. A dash means the
-run did not reach or did not measure that figure.
+A dash means the run did not reach or did not measure that figure.
 
-===  =======  ==============  ======  =======  =======  ========  =======  ======  ===========================
-Run  Commit   Stage reached   WNS ps  TNS ps   Hold ps  Overflow  Router   Cells   Note
-                                                                  markers
-===  =======  ==============  ======  =======  =======  ========  =======  ======  ===========================
-R01  4c16f6e  synthesis       -285.7  -32,094  -        -         -        60,542  12 tenants; 16 gave 66,309
-R02  5b9eb61  synthesis       -66.4   -2,935   -        -         -        67,502  after two RTL timing passes
-R03  (tree)   global route    +72.8   0        +1.1     0         -        82,561  16 tenants; scan_out misses
-R04  bdbc27a  clock tree      +7.2    0        -148.8   -         -        -       SRAM clocks 330 ps late
-R05  e42119d  detailed route  +61.2   0        +6.9     0         9        75,858  FIFO row seam
-R06  e42119d  GDS             +150.0  0        -49.4    0         0        82,839  first clean route
-R07  fd38b88  detailed route  +112.9  0        +5.2     0         641      -       queue macro pin edge
-R08  7037569  GDS             +131.6  0        -40.2    0         3        84,645  pin aprons; judged by R09
-R09  7037569  sign-off        met     -        met      -         3        -       whole sign-off of R08
-===  =======  ==============  ======  =======  =======  ========  =======  ======  ===========================
+===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
+Run  Commit   Stage reached   WNS ps  TNS ps   Hold ps  Overflow  Router   Cells   Area    Note
+                                                                  markers          um2
+===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
+R01  4c16f6e  synthesis       -285.7  -32,094  -        -         -        60,542  14,564  12 tenants; 16 gave 66,309
+R02  5b9eb61  synthesis       -66.4   -2,935   -        -         -        67,502  -       after two RTL timing passes
+R03  (tree)   global route    +72.8   0        +1.1     0         -        82,561  -       16 tenants; scan_out misses
+R04  bdbc27a  clock tree      +7.2    0        -148.8   -         -        -       -       SRAM clocks 330 ps late
+R05  e42119d  detailed route  +61.2   0        +6.9     0         9        75,858  -       FIFO row seam
+R06  e42119d  GDS             +150.0  0        -49.4    0         0        82,839  -       first clean route
+R07  fd38b88  detailed route  +112.9  0        +5.2     0         641      -       -       queue macro pin edge
+R08  7037569  GDS             +131.6  0        -40.2    0         3        84,645  -       pin aprons; judged by R09
+R09  7037569  sign-off        met     -        met      -         3        -       -       whole sign-off of R08
+R10  0c54fbd  GDS             +81.9   0        +7.9     0         0        84,773  18,374  port buffers, ECO stage
+R11  0c54fbd  sign-off        met     -        -1.7     -         0        -       -       whole sign-off of R10
+R12  63b5f5c  GDS             +81.9   0        +14.1    0         0        86,034  18,472  ECO hold margin 15 ps
+R13  9a38749  sign-off        +94.4   -        +3.5     -         0        -       -       whole sign-off of R12
+===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;
-its figures cannot be rebuilt from one commit. Cells in R03, R06 and R08
-include the fill and tap cells of the final stage where the stage is GDS.
+its figures cannot be rebuilt from one commit. Cells in R03 and R06
+include the fill and tap cells of the final stage; from R08 on the final
+stage counts cells without them. The GDS rows of R06 and R08 give the
+final stage's timing without parasitics, since that stage read none; from
+R10 on it reads the ECO's extracted parasitics. Area is the area of the
+cells, and from R10 on of the cells and macros, taken from the stage's
+utilization; a dash where the record gives none.
+
+``signoff.csv`` holds the main figures of R13 as ``signoff run --record``
+wrote them; sign-off's record check compares later runs with it.

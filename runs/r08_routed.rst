@@ -20,7 +20,7 @@ track budgets       band 1,043 of 1,218; field 602 of 756; east 9,998 of
                     9,663 (103%, listed)
 detailed route      3 markers left after 9 rounds (M4: one short, one
                     spacing, one end-of-line spacing)
-final               84,645 cells with fill and taps, SLVT 2.6%
+final               84,645 cells without fill and taps, SLVT 2.6%
 ==================  =====================================================
 
 The layout estimate after routing gave slow func +131.6 ps and hold misses

@@ -1,6 +1,10 @@
 include = "signoff/bayberry_bwp.limits.toml"
 design = "design.json"
 
+# The constraint audit re-times the routed block with its parasitics for
+# each of the 2,676 ports, which took longer than the default time-outs.
+patience = 12
+
 [files]
 synth = "build/synth/bayberry_bwp.v"
 def = "build/layout/final.def"

@@ -94,3 +94,45 @@ FF       link    1,871       151.2 ps    37.3 ps
 Func and capture gave the same figures. The latest sink of either domain is
 a FIFO macro's clock pin, which the tree feeds from its own buffer two
 levels above the flops' leaves.
+
+Report excerpt
+--------------
+
+The summary lines of the run, as ``signoff`` printed them (notes left out)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 77 s
+   PASS  placement    4 of 4 items passed, 100 s
+   PASS  structure    7 of 7 items passed, 110 s
+   PASS  design       14 of 14 items passed, 112 s
+   PASS  grid         7 of 7 items passed, 237 s
+   PASS  equiv        6 of 6 items passed, 246 s
+   PASS  bench        18 of 18 items passed, 345 s
+   PASS  crossings    12 of 12 items passed, 388 s
+   PASS  coverage     3 of 3 items passed, 447 s
+   PASS  rtl          6 of 6 items passed, 456 s
+   PASS  lvs          7 of 7 items passed, 610 s
+   PASS  parasitics   3 of 3 items passed, 1341 s
+   PASS  electrical   19 of 19 items passed, 1348 s
+   PASS  slack        63 of 63 items passed, 1355 s
+   PASS  corners      14 of 14 items passed, 1356 s
+   PASS  macros       15 of 15 items passed, 1392 s
+   PASS  power        5 of 5 items passed, 1655 s
+   PASS  gatesim      24 of 24 items passed, 2037 s
+   PASS  ir           2 of 2 items passed, 2232 s
+   PASS  routing      5 of 5 items passed, 2319 s
+   PASS  drc          3 of 3 items passed, 2551 s
+   PASS  mutants      2 of 2 items passed, 2825 s
+   ERROR sdc          0 of 1 items passed, 4992 s
+   ERROR exceptions   0 of 1 items passed, 4992 s
+   ERROR clocks       0 of 1 items passed, 4992 s
+   ERROR constrained  0 of 1 items passed, 4992 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       12 figures were written to runs/signoff.csv, not compared
+   figures: bench_req_gbps=57.601 bench_rsp_gbps=57.606 bench_snoop_ns=6.22 synth_cells=68598 die_area_um2=33406 core_area_um2=32501 cell_area_um2=12071 wire_length_um=9.5105e+05 power_mw=100.88 period_ns=1.111 setup_slack_ns=0.094362 hold_slack_ns=0.003503
+   SIGNOFF FAIL bayberry_bwp (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -61,7 +61,7 @@ run, not a finding, so the four checks are listed in ``signoff/pending``
 until an audit finishes, and ``patience`` is raised to 12 for that.
 
 A second DRC draw on the same GDS (``signoff run ... --only drc --seed 2``)
-judged 71 other windows and passed; 48,962 markers there lay in the rules
+judged another draw of 71 windows and passed; 48,962 markers there lay in the rules
 that stock blocks break too.
 
 The project's own checks, run by the same ``make signoff`` on this layout:

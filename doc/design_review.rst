@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and had only the requirements and the plan. They worked concrete cases
-through it and reported the faults they could show. A second reading of the
-plan against the requirements added six cases (S1 to S6). Every finding below
+Before design work the plan was given independent readings that started
+from the requirements and the plan alone. Each reading worked concrete cases
+through the plan and reported only the faults that it could show. A second
+reading of the plan against the requirements added six cases (S1 to S6). Every finding below
 was accepted, and the specification carries its fix. No requirement was
 eased.
 

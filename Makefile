@@ -59,10 +59,16 @@ FINAL_GDS ?= $(BUILD)/layout/final.gds
 
 # Content stamps: the checkout is laid anew each time while build/ is kept, so a step reruns when what it
 # reads has changed, not when its files are newer. $(call stamp,FILES,SETTINGS) writes $@ only on a change.
+# A step that keeps the stamp it was built from as $@.built gets that stamp back, with its old date, when
+# the content returns to it, so that a make with other settings in between reruns nothing. The layout's
+# folder is left out of the names, so that a finished layout can be moved into place.
 define stamp
 	@mkdir -p $(@D)
 	@{ md5sum $(1) && echo '$(2)'; } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@sed -i 's| $(LAYOUT_DIR)/| |' $@.new
+	@if cmp -s $@.new $@; then rm $@.new; \
+	elif [ -f $@.built ] && cmp -s $@.new $@.built; then rm $@.new; cp -p $@.built $@; \
+	else mv $@.new $@; fi
 endef
 
 .PHONY: all synth equivalence equivalence-placed views bench sim model early early-synth signoff ci ci-signoff clean-synth

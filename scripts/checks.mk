@@ -7,11 +7,12 @@ CHECK_NAME = $(notdir $(CHECK_LAYOUT))
 KIT_VERILOG = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = $(MACROS:%=tb/macros/%.v)
 
-.PHONY: checks checks-cases occ-check occ-check-cases scan-check scan-check-cases xcheck xcheck-cases
+.PHONY: checks checks-cases occ-check occ-check-cases occ-gate-check occ-gate-check-cases scan-check scan-check-cases
+.PHONY: xcheck xcheck-cases
 .PHONY: clock-check clock-check-cases vt-check vt-check-cases
 
-checks: occ-check xcheck scan-check clock-check vt-check
-checks-cases: occ-check-cases xcheck-cases scan-check-cases clock-check-cases vt-check-cases
+checks: occ-check occ-gate-check xcheck scan-check clock-check vt-check
+checks-cases: occ-check-cases occ-gate-check-cases xcheck-cases scan-check-cases clock-check-cases vt-check-cases
 
 # $(call expect_failure,CASE,LOG,MESSAGE,COMMAND): the command must fail and log the message
 define expect_failure
@@ -169,3 +170,79 @@ VT_CASE_DIR = $(CHECKS_DIR)/vt_cases/$(CHECK_NAME)
 vt-check-cases:
 	python3 tests/cases/vt_check/slvt_swap.py $(VT_NETLIST) $(VT_CASE_DIR)/slvt_swap
 	$(call expect_failure,slvt_swap,$(VT_CASE_DIR)/slvt_swap.log,FAIL: SLVT is,tclsh scripts/check_vt.tcl $(VT_CASE_DIR)/slvt_swap/final.v)
+
+# OCC on the routed netlist with routed delays. The timer writes one SDF a
+# corner and picks the latest leaf of each OCC's tree, one session at a time.
+# The bench then runs the OCC check's schedule on the netlist, with the late
+# delays at the slow corner and the early ones at the fast corner.
+OCC_GATE_NETLIST ?= $(CHECK_LAYOUT)/final.v
+OCC_GATE_DEF ?= $(CHECK_LAYOUT)/final.def
+OCC_GATE_SPEF ?= $(CHECK_LAYOUT)/eco.spef
+OCC_GATE_DIR ?= $(CHECKS_DIR)/occ_gate/$(CHECK_NAME)
+OCC_GATE_TIMING_DIR ?= $(OCC_GATE_DIR)/timing
+OCC_GATE_RUN_DIR ?= $(OCC_GATE_DIR)/runs
+OCC_GATE_CORNERS ?= slow fast
+OCC_GATE_RUNS ?= $(OCC_RUNS)
+OCC_GATE_FILES = tests/occ_gate/occ_gate_pulses.sv tests/occ_gate/occ_gate_monitor.sv tests/occ_gate/occ_gate_tb.sv
+
+.PHONY: occ-gate-timing occ-gate-bench
+
+occ-gate-check:
+	$(MAKE) --no-print-directory occ-gate-timing
+	$(MAKE) --no-print-directory occ-gate-bench
+
+occ-gate-timing:
+	rm -rf $(OCC_GATE_TIMING_DIR) && mkdir -p $(OCC_GATE_TIMING_DIR)
+	@for corner in $(OCC_GATE_CORNERS); do \
+	  out=$(OCC_GATE_TIMING_DIR)/$$corner; \
+	  DEF=$(OCC_GATE_DEF) SPEF=$(OCC_GATE_SPEF) CORNER=$$corner OUT_DIR=$$out LAYOUT_DIR=$$out \
+	    $(OPENROAD) scripts/occ_sdf.tcl > $(OCC_GATE_TIMING_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(OCC_GATE_TIMING_DIR)/$$corner.log; exit 1; }; \
+	  grep -E '^(leaf|trigger)' $(OCC_GATE_TIMING_DIR)/$$corner.log; \
+	done
+
+occ-gate-bench:
+	rm -rf $(OCC_GATE_RUN_DIR) && mkdir -p $(OCC_GATE_RUN_DIR)
+	@failed=0; \
+	for corner in $(OCC_GATE_CORNERS); do \
+	  case $$corner in slow) delays=MAXIMUM ;; fast) delays=MINIMUM ;; *) echo "FAIL: corner $$corner"; exit 1 ;; esac; \
+	  sdf=$(OCC_GATE_TIMING_DIR)/$$corner/routed.sdf; \
+	  bench=$(OCC_GATE_RUN_DIR)/$$corner; \
+	  [ -f $$sdf ] || { echo "FAIL: $$sdf is missing"; exit 1; }; \
+	  python3 tests/occ_gate/occ_gate_bench.py $(OCC_GATE_NETLIST) $(KIT_VERILOG) \
+	    $(OCC_GATE_TIMING_DIR)/$$corner/occ_timing.txt $$bench || exit 1; \
+	  for run in $(OCC_GATE_RUNS); do \
+	    phase=$${run%,*}; enable=$${run#*,}; \
+	    log=$$bench/$$phase.$$enable.log; \
+	    $(SIM_FOURSTATE) --timescale 1ns/1ps -f $$bench/files.f $(MACRO_MODELS) $(OCC_GATE_FILES) +incdir+$$bench \
+	      --top occ_gate_tb --seed 1 +corner=$$corner +sdf=$$sdf +delays=$$delays +phase=$$phase +enable=$$enable \
+	      > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^OCC GATE PASS' $$log; then \
+	      echo "pass $$corner phase=$$phase enable=$$enable"; \
+	    else \
+	      echo "FAIL $$corner phase=$$phase enable=$$enable: $$(grep -m1 -iE 'error|OCC GATE FAIL' $$log)"; failed=1; \
+	    fi; \
+	  done; \
+	  grep -h 'insertion delay' $$log; \
+	done; \
+	exit $$failed
+
+OCC_GATE_CASES = tests/cases/occ_gate
+OCC_GATE_CASE_DIR = $(CHECKS_DIR)/occ_gate_cases/$(CHECK_NAME)
+
+occ-gate-check-cases:
+	$(MAKE) --no-print-directory occ-gate-timing OCC_GATE_TIMING_DIR=$(OCC_GATE_CASE_DIR)/good OCC_GATE_CORNERS=slow
+	@grep -v '^#' $(OCC_GATE_CASES)/cases.txt | while read -r case message; do \
+	  python3 $(OCC_GATE_CASES)/bad_sdf.py $$case $(OCC_GATE_CASE_DIR)/good/slow $(OCC_GATE_CASE_DIR)/$$case/timing/slow \
+	    || exit 1; \
+	  if $(MAKE) --no-print-directory occ-gate-bench OCC_GATE_TIMING_DIR=$(OCC_GATE_CASE_DIR)/$$case/timing \
+	      OCC_GATE_RUN_DIR=$(OCC_GATE_CASE_DIR)/$$case/runs OCC_GATE_CORNERS=slow OCC_GATE_RUNS=early,earliest \
+	      > $(OCC_GATE_CASE_DIR)/$$case.log 2>&1; then \
+	    echo "missed: $$case passed"; exit 1; \
+	  elif grep -rqF -- "$$message" $(OCC_GATE_CASE_DIR)/$$case/runs; then \
+	    echo "caught: $$case"; \
+	  else \
+	    echo "missed: $$case failed without \"$$message\""; exit 1; \
+	  fi; \
+	done

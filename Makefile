@@ -84,8 +84,9 @@ SYNTH_SDC := constraints/func.sdc
 
 synth: $(SYNTH_NETLIST)
 
+# The stamp names every RTL file, so design.json's other fields (the bench's) leave synthesis alone.
 $(SYNTH_DIR)/inputs.md5: FORCE
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) constraints/*.sdc tools/synth.tcl,$(DESIGN_PARAMS) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS))
+	$(call stamp,$(RTL_FILES) constraints/*.sdc tools/synth.tcl,$(DESIGN_PARAMS) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	rm -rf $(SYNTH_DIR)/stages

@@ -45,7 +45,9 @@ missing = [layout.cell(index).name for index in top.called_cells()
 if missing:
     sys.exit(f"merge_gds: no layout for {len(missing)} cells, such as {missing[0]}")
 
+# Without dates, the same layout gives the same file byte for byte.
 save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(gds_file, save)
 print(f"merge_gds: wrote {gds_file} with top cell {top.name}")

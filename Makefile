@@ -169,10 +169,11 @@ early-synth: $(SYNTH_NETLIST) views
 # The whole sign-off, then the project's own checks of what it does not measure;
 # the checks run even when the command fails, and either failure fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
+# The hand-off views come first, since sign-off compares the committed ones with them.
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) -k checks layout-check strip-check || status=1; \
+	$(MAKE) -k checks layout-check strip-check accept || status=1; \
 	exit $$status
 
 # Continuous integration: the lock, the design, bench, coverage and mutants, the flow through placement,

@@ -246,3 +246,9 @@ occ-gate-check-cases:
 	    echo "missed: $$case failed without \"$$message\""; exit 1; \
 	  fi; \
 	done
+
+# Cells of each layout stage by the step that added them, from the stage DEFs
+.PHONY: cell-budget
+
+cell-budget:
+	LAYOUT_DIR=$(CHECK_LAYOUT) SYNTH_CELLS=$(SYNTH_DIR)/cells.rpt $(OPENROAD) scripts/cell_budget.tcl

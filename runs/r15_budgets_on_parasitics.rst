@@ -50,7 +50,7 @@ the ECO's SPEF. With the gap closed, the ECO's hold margin went from 15 to
 port paths can read a few picoseconds worse than the block alone.
 
 The same commit pins the layout to eight threads and keeps each stage's
-build stamp (see R16 for the rebuild test).
+build stamp (see Rebuilds below).
 
 Result
 ------
@@ -87,3 +87,37 @@ estimated wires, and the block had 881 more cells after global route than
 in R12. The ECO added 434 fewer, so R15 ends 447 cells above R12. Setup at
 sign-off fell by 36 ps to +58.8 ps (5.3% of the core period); which
 repair moved it was not traced.
+
+Rebuilds
+--------
+
+In R13 the layout stages ran again in a fresh checkout although no input
+had changed. The stamps compare content, but make still compares a stamp's
+date with its stage's database. A stamp is rewritten whenever its content
+changes, so a make with other settings in between (the thread count of
+``TOOL_THREADS`` was part of the stamp, and ``make ci`` uses four threads
+where the layout runs used eight) leaves a stamp with the old content and a
+new date, and the next make lays the block out again. We showed this with
+the stamps of a stand-in layout folder and a stand-in for the layout tool
+that only touches its database: with the scripts of ``6a2248f``, stamps
+written by a make with four threads and then a build with eight reran all
+eight stages; with the new
+scripts nothing reran, while a real change of the settings followed by a
+build still reran every stage, and so did the return to the first settings
+afterwards. The R13 history itself was not replayed, so this is the
+mechanism that gives the symptom, not a proven record of that run.
+
+The layout now always runs on eight threads, so ``TOOL_THREADS`` is no
+longer in its stamps. Each stage keeps the stamp it was built from, and a
+stamp whose content returns to that one gets its old date back. Stamps
+leave the layout folder out of the file names, so a finished layout can be
+moved into ``build/layout``, which is how R15 was put in place. Synthesis
+no longer reruns when only the bench's fields of ``design.json`` change.
+
+A fresh clone at ``4d58312`` built the layout again into an empty folder.
+Every stage's DEF, the netlist, the SPEF and the timing and cell reports
+were byte for byte those of R15; the GDS differed only in its date fields,
+which the merge no longer writes (``60db2d2``). A fresh clone with the kept
+build folder redoes no stage: ``make final`` printed no stage at
+``4d58312``, and the whole sign-off R16 started from a fresh checkout
+without laying anything out.

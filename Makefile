@@ -71,7 +71,7 @@ define stamp
 	else mv $@.new $@; fi
 endef
 
-.PHONY: all synth equivalence equivalence-placed views bench sim model early early-synth signoff ci ci-signoff clean-synth
+.PHONY: doc-pictures all synth equivalence equivalence-placed views bench sim model early early-synth signoff ci ci-signoff clean-synth
 .PHONY: FORCE
 FORCE:
 
@@ -175,6 +175,15 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -k checks layout-check strip-check accept || status=1; \
 	exit $$status
+
+# Pictures for the documents, scaled down from the layout's own
+doc-pictures: doc/layout.png doc/layout_placed.png
+
+doc/layout.png: $(LAYOUT_DIR)/final.png
+	convert $< -resize 900x -colors 256 $@
+
+doc/layout_placed.png: $(LAYOUT_DIR)/place.png
+	convert $< -resize 900x -colors 256 $@
 
 # Continuous integration: the lock, the design, bench, coverage and mutants, the flow through placement,
 # its equivalence and early checks

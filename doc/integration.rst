@@ -10,13 +10,8 @@ test and time the block. Ports and registers are described in BAYBERRY-BWP
 interface, and the sizes behind the floorplan in BAYBERRY-BWP specification
 (Floorplan).
 
-The block is not signed off. Every check of the layout, netlist, timing,
-power and bench passed in the whole sign-off of the R12 layout (R13), but
-the constraint audit timed out there, so the views below are those of a
-layout that has not passed every check.
-
-Figures marked R13 come from that sign-off run of the R12 layout. Figures
-marked "hand-off" come from ``make handoff`` and ``make accept`` on the R15
+Figures marked R16 come from the whole sign-off of the R15 layout. Figures
+marked "hand-off" come from ``make handoff`` and ``make accept`` on the same
 layout, and time the block with the parasitics that the layout flow
 extracts rather than with sign-off's own extraction.
 
@@ -98,7 +93,7 @@ The supply pins are the block's M8 and M9 straps, 1.6 um wide every 21.6 um
 for each of VDD and VSS, with M9 running north to south and M8 east to west.
 The chip joins them at these pin shapes across the whole block. With every
 M9 strap as a supply, the block's own static drop was 2.14% on VDD and 2.12%
-on VSS at 100.9 mW (R13), against 3% per rail. The drops of the two levels
+on VSS at 100.9 mW (R16), against 3% per rail. The drops of the two levels
 add, so the chip's grid may drop at most 0.86% on VDD and 0.88% on VSS up to
 the block's M9 straps.
 
@@ -116,17 +111,16 @@ pin. Func and capture gave the same figures.
 =======  ======  ================  ==========  ===========
 Corner   Domain  Sinks             Insertion   Skew
 =======  ======  ================  ==========  ===========
-SS       core    13,549            311.8 ps    50.3 ps
-SS       link    1,871             246.0 ps    44.8 ps
-TT       core    13,549            228.9 ps    36.2 ps
-TT       link    1,871             184.4 ps    40.0 ps
-FF       core    13,549            184.3 ps    31.5 ps
-FF       link    1,871             151.2 ps    37.3 ps
+SS       core    13,549            310.6 ps    51.1 ps
+SS       link    1,871             244.0 ps    42.4 ps
+TT       core    13,549            229.1 ps    37.4 ps
+TT       link    1,871             182.7 ps    38.4 ps
+FF       core    13,549            185.1 ps    32.3 ps
+FF       link    1,871             149.7 ps    35.8 ps
 =======  ======  ================  ==========  ===========
 
-The figures are those of R13 (its clock check, with the typical corner run
-afterwards on the same parasitics), against the specification's 350 ps and
-80 ps.
+The figures are those of R16's clock check, on sign-off's parasitics of
+each corner, against the specification's 350 ps and 80 ps.
 
 The port budgets count from the mean clock arrival of the block's registers,
 so the chip balances its own trees to that arrival. The hand-off timing
@@ -346,33 +340,42 @@ model. Each failed with the message that the cases list gives.
 Known limits
 ------------
 
-* The block is not signed off. The constraint audit of the whole sign-off
-  (sdc, constrained, exceptions and clocks) timed out on the routed block
-  (R13).
-* The worst hold slack at sign-off is +3.5 ps (R13), on shift-mode port
-  paths. In shift every input is a tester input with a hold budget of 0 ns,
-  and the block meets it only through the hold buffers that its ECO stage
-  adds. The ECO repaired hold to 15 ps in its own timing in R12 (1,868
-  cells), and repairs to 10 ps since R15. Nothing is left for tester skew,
-  so the tester must hold its inputs past the block's mean ``scan_clk``
-  arrival by its own skew. The hand-off timing shows 9.7 ps on
-  ``lnk_rx_data[277]`` at FF.
+* The worst hold slack at sign-off is +9.3 ps (R16), on shift-mode port
+  paths at FF. In shift every input is a tester input with a hold budget of
+  0 ns, and the block meets it only through the hold buffers that its
+  repair steps add; the ECO repairs to 10 ps in timing that agrees with
+  sign-off's within about 1 ps (R15). The tester must hold its inputs past
+  the block's mean ``scan_clk`` arrival by its own skew beyond that.
+* ``scan_mode`` reaches both OCCs' clock gates without a synchronizer. A
+  test entry with the fast clocks running can therefore meet a gate's
+  setup window: in R16's gate-level OCC check at FF, ``scan_mode`` reached
+  the link gate's enable 22.9 ps before a ``link_clk`` rise, inside its
+  23.1 ps window. The mode changes inside the test were clean in every
+  run. Until the block changes, the test program should raise
+  ``scan_mode`` with both fast clocks stopped, or initialize the OCC and
+  reset-synchronizer flops, which are not on the chains, after test entry.
 * The request throughput is 57.601 GB/s against the 57.6 GB/s required
-  (R13 bench). That is one request per core cycle with no margin, so any
+  (R16 bench). That is one request per core cycle with no margin, so any
   cycle that the chip takes from the fabric side is lost bandwidth.
 * Coherent-write bandwidth per tenant is bounded by the match entry's
   lifetime. At a fabric data latency of 24 core cycles one tenant can send
   at most about 3.5 GB/s of CXL.cache writes, and twelve tenants together
   about 0.73 writes a cycle (BAYBERRY-BWP specification, Snoop responses).
   Full rate with writes needs CXL.io writes in the mix.
-* The block has 86,034 cells after the ECO and 78,712 after placement
-  (R12), far over the plan's 50,000.
-* The DRC check judged 142 of the die's 352 windows in two draws (R13 and
-  its second draw).
-* Four mutants over all modules and four in control logic survive (R13):
-  two token-bucket look-ahead flags, the link OCC's shift select and
-  trigger, the core clock mux select in shift, the register port's access
-  condition, and two bits of response bookkeeping at a link reset.
+* The block has 86,481 cells after the ECO and 78,712 after placement
+  (R15), far over the plan's 50,000; 7,318 of them are hold buffers
+  (runs, R15 cell budget).
+* The DRC check judges a random draw of 71 of the die's 352 windows in each
+  run (R16).
+* Three mutants survive (R16): the core clock mux select in shift, a
+  token-bucket carry of one queue, and the register port's capture
+  condition. Each shows only under sequences that the test protocol or the
+  register handshake rules out, or moves one grant by one cycle.
+* A token bucket of depth 1 loses refills at rates that are not 256/k, so
+  at ``QCFG_BURST`` 1 a queue gets fewer grants than its rate (666 instead
+  of 781 in 2,000 cycles at rate 100). The specification promises that the
+  extra refill prevents this. Depth 2 and more keep the rate. This was
+  found by a probe of the RTL and is open.
 * The timing models leave out path exceptions with ``-through`` or ``-to``,
   give clock-to-output delays without on-chip variation, and cannot give
   the common-path credit on outputs (see above).

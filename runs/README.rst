@@ -24,6 +24,10 @@ R10  0c54fbd  GDS             +81.9   0        +7.9     0         0        84,77
 R11  0c54fbd  sign-off        met     -        -1.7     -         0        -       -       whole sign-off of R10
 R12  63b5f5c  GDS             +81.9   0        +14.1    0         0        86,034  18,472  ECO hold margin 15 ps
 R13  9a38749  sign-off        +94.4   -        +3.5     -         0        -       -       whole sign-off of R12
+R14  6a2248f  sign-off        -       -        -        -         -        -       -       constraint audit of R12
+R15  27fc853  GDS             +55.6   0        +9.7     0         0        86,481  18,505  budgets on parasitics
+R16  cfd7949  sign-off        +58.8   -        +9.3     -         0        -       -       whole sign-off of R15, PASS
+R17  95811bb  release         R17_WNS -        R17_HOLD -         0        -       -       release run of R15
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;
@@ -35,5 +39,10 @@ R10 on it reads the ECO's extracted parasitics. Area is the area of the
 cells, and from R10 on of the cells and macros, taken from the stage's
 utilization; a dash where the record gives none.
 
-``signoff.csv`` holds the main figures of R13 as ``signoff run --record``
+R14 is the audit of the constraints alone (``--only
+sdc,constrained,exceptions,clocks``); its items all passed, and only the
+pending rows that it had been given failed. R15's area is its utilization
+of 56.9% of the 32,501 um2 core.
+
+``signoff.csv`` holds the main figures of R16 as ``signoff run --record``
 wrote them; sign-off's record check compares later runs with it.

@@ -75,8 +75,8 @@ that covers the finding. Its result is in the README's table and in
        floorplan script states a track budget for each band.
      - Global route of the first placement: overflow, congestion map and
        picture in ``runs/``. The track budget of each band is checked at
-       every global route (R12: band 1,048 of 1,218 tracks, field 616 of
-       756, east 7,906 of 9,663, no overflow).
+       every global route (R15: band 1,078 of 1,218 tracks, field 596 of
+       756, east 7,854 of 9,663, no overflow).
    * - R7
      - medium
      - Snoop responses sent through the transmit FIFO take request slots,
@@ -114,7 +114,10 @@ that covers the finding. Its result is in the README's table and in
      - The select is registered and changes only while both mux inputs are
        low. The specification gives the test protocol.
      - OCC check (``make occ-check``) for both OCCs, with the earliest and latest ``scan_en``
-       edges and the trigger at both synchronizer phases.
+       edges and the trigger at both synchronizer phases, on the RTL and
+       on the routed netlist with routed delays (``make occ-gate-check``,
+       R16: clean at both mode changes; a setup trip at test entry is
+       open).
    * - R11
      - medium
      - Flops become scan flops after the floorplan, so utilization measured
@@ -130,8 +133,8 @@ that covers the finding. Its result is in the README's table and in
      - Sign-off reads run-time copies of the macro views without internal
        power. The grid over the FIFO field is still sized for 5.2 mW a
        macro.
-     - Sign-off power and IR report, macro power per instance (R11: 2.14%
-       drop on VDD and 2.12% on VSS at 101 mW).
+     - Sign-off power and IR report, macro power per instance (R16: 2.14%
+       drop on VDD and 2.12% on VSS at 100.9 mW).
    * - S1
      - high
      - With the link ready in 85% of cycles and posted writes at 0.9 per

@@ -4,7 +4,7 @@ R14: constraint audit of the routed block
 ``signoff run signoff/bayberry_bwp.toml --only
 sdc,constrained,exceptions,clocks -j 4`` at commit ``6a2248f`` (with the
 outline goal of ``1c08dc6`` copied in), on R12's routed layout, with
-``patience = 12``. It ran beside the R15 layout and the helpers' short
+``patience = 12``. It ran beside the R15 layout and other short
 runs, so the machine was never idle.
 
 In R13 these four checks stopped on the default one-hour time-out. Here

@@ -27,7 +27,7 @@ R13  9a38749  sign-off        +94.4   -        +3.5     -         0        -    
 R14  6a2248f  sign-off        -       -        -        -         -        -       -       constraint audit of R12
 R15  27fc853  GDS             +55.6   0        +9.7     0         0        86,481  18,505  budgets on parasitics
 R16  cfd7949  sign-off        +58.8   -        +9.3     -         0        -       -       whole sign-off of R15, PASS
-R17  95811bb  release         -       -        -        -         -        -       -       release run of R15, running
+R17  95811bb  release         +58.8   -        +9.3     -         0        -       -       release run of R15, PASS
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;

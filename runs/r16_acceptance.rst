@@ -32,16 +32,16 @@ Result on R15
 Every check passed at both corners, and the abstract agrees with the GDS.
 The largest difference between model and flat block, in ps:
 
-============  =========  ======  ============  ===========  ======  ==================
-Bus           Direction  Ports   SS            at           FF      at
-============  =========  ======  ============  ===========  ======  ==================
-link          input      578     2.0 (hold)    rx_data 297  1.2     rx_data 297
-link          output     578     0.7 (hold)    tx_data 407  0.5     tx_data 571
-fabric        input      710     2.6 (hold)    wdata 73     2.1     wdata 73
-fabric        output     620     0.7 (hold)    rsp_data 1   0.5     rsp_data 25
-register      input      50      0.9 (hold)    cfg_req      0.6     cfg_req
-register      output     33      0.4 (hold)    cfg_rdata 25 0.3     cfg_rdata 31
-============  =========  ======  ============  ===========  ======  ==================
+========  =========  =====  ==========  ============  =====  ============
+Bus       Direction  Ports  SS          at            FF     at
+========  =========  =====  ==========  ============  =====  ============
+link      input      578    2.0 (hold)  rx_data 297   1.2    rx_data 297
+link      output     578    0.7 (hold)  tx_data 407   0.5    tx_data 571
+fabric    input      710    2.6 (hold)  wdata 73      2.1    wdata 73
+fabric    output     620    0.7 (hold)  rsp_data 1    0.5    rsp_data 25
+register  input      50     0.9 (hold)  cfg_req       0.6    cfg_req
+register  output     33     0.4 (hold)  cfg_rdata 25  0.3    cfg_rdata 31
+========  =========  =====  ==========  ============  =====  ============
 
 The 5 ps tolerance covers the driver's load, the interpolation of the
 model's tables and rounding; the differences that matter are larger (a

@@ -3,6 +3,8 @@
 
 CHECKS_DIR = $(BUILD)/checks
 CHECK_LAYOUT ?= $(LAYOUT_DIR)
+# Folder of the bench files of the OCC, OCC gate and reset checks; a patched copy can stand in.
+CHECK_TESTS ?= tests
 CHECK_NAME = $(notdir $(CHECK_LAYOUT))
 KIT_VERILOG = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = $(MACROS:%=tb/macros/%.v)
@@ -31,8 +33,9 @@ endef
 OCC_SOURCE ?= rtl/bwp_occ.sv
 OCC_DIR ?= $(CHECKS_DIR)/occ
 OCC_FILES = $(BENCH_MODELS) rtl/bwp_sync.sv rtl/bwp_clk_gate.sv rtl/bwp_clk_mux.sv $(OCC_SOURCE) \
-  tests/occ/occ_monitor.sv tests/occ/occ_tb.sv
+  $(CHECK_TESTS)/occ/occ_monitor.sv $(CHECK_TESTS)/occ/occ_tb.sv
 OCC_RUNS = early,earliest early,latest late,earliest late,latest
+OCC_PLUSARGS ?=
 
 occ-check:
 	rm -rf $(OCC_DIR) && mkdir -p $(OCC_DIR)
@@ -45,10 +48,10 @@ occ-check:
 	  for simulator in twostate fourstate; do \
 	    log=$(OCC_DIR)/$$simulator.$$phase.$$enable.log; \
 	    if [ $$simulator = twostate ]; then \
-	      $(OCC_DIR)/verilator/occ_tb +phase=$$phase +enable=$$enable > $$log 2>&1; \
+	      $(OCC_DIR)/verilator/occ_tb +phase=$$phase +enable=$$enable $(OCC_PLUSARGS) > $$log 2>&1; \
 	    else \
 	      $(SIM_FOURSTATE) --timescale 1ns/1ps -f $(OCC_DIR)/files.f --top occ_tb --seed 1 \
-	        +phase=$$phase +enable=$$enable > $$log 2>&1; \
+	        +phase=$$phase +enable=$$enable $(OCC_PLUSARGS) > $$log 2>&1; \
 	    fi; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && grep -q '^OCC PASS' $$log; then \
@@ -79,11 +82,12 @@ occ-check-cases:
 # Four-state reset: control outputs known after reset from an unknown start
 XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
 XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_PLUSARGS ?=
 
 xcheck:
 	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(BENCH_MODELS) $(XCHECK_RTL) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/files.f
-	$(SIM_FOURSTATE) --timescale 1ns/1ps -f $(XCHECK_DIR)/files.f --top xcheck_tb --seed 1 > $(XCHECK_DIR)/run.log 2>&1; \
+	printf '%s\n' $(BENCH_MODELS) $(XCHECK_RTL) $(CHECK_TESTS)/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	$(SIM_FOURSTATE) --timescale 1ns/1ps -f $(XCHECK_DIR)/files.f --top xcheck_tb --seed 1 $(XCHECK_PLUSARGS) > $(XCHECK_DIR)/run.log 2>&1; \
 	  status=$$?; grep -E 'XCHECK|ERROR' $(XCHECK_DIR)/run.log | head -12; \
 	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/run.log
 
@@ -183,7 +187,10 @@ OCC_GATE_TIMING_DIR ?= $(OCC_GATE_DIR)/timing
 OCC_GATE_RUN_DIR ?= $(OCC_GATE_DIR)/runs
 OCC_GATE_CORNERS ?= slow fast
 OCC_GATE_RUNS ?= $(OCC_RUNS)
-OCC_GATE_FILES = tests/occ_gate/occ_gate_pulses.sv tests/occ_gate/occ_gate_monitor.sv tests/occ_gate/occ_gate_tb.sv
+OCC_GATE_FILES = $(CHECK_TESTS)/occ_gate/occ_gate_pulses.sv $(CHECK_TESTS)/occ_gate/occ_gate_monitor.sv \
+  $(CHECK_TESTS)/occ_gate/occ_gate_tb.sv
+OCC_GATE_TIMING_SCRIPT ?= scripts/occ_sdf.tcl
+OCC_GATE_PLUSARGS ?=
 
 .PHONY: occ-gate-timing occ-gate-bench
 
@@ -196,7 +203,7 @@ occ-gate-timing:
 	@for corner in $(OCC_GATE_CORNERS); do \
 	  out=$(OCC_GATE_TIMING_DIR)/$$corner; \
 	  DEF=$(OCC_GATE_DEF) SPEF=$(OCC_GATE_SPEF) CORNER=$$corner OUT_DIR=$$out LAYOUT_DIR=$$out \
-	    $(OPENROAD) scripts/occ_sdf.tcl > $(OCC_GATE_TIMING_DIR)/$$corner.log 2>&1 \
+	    $(OPENROAD) $(OCC_GATE_TIMING_SCRIPT) > $(OCC_GATE_TIMING_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(OCC_GATE_TIMING_DIR)/$$corner.log; exit 1; }; \
 	  grep -E '^(leaf|trigger)' $(OCC_GATE_TIMING_DIR)/$$corner.log; \
 	done
@@ -209,14 +216,14 @@ occ-gate-bench:
 	  sdf=$(OCC_GATE_TIMING_DIR)/$$corner/routed.sdf; \
 	  bench=$(OCC_GATE_RUN_DIR)/$$corner; \
 	  [ -f $$sdf ] || { echo "FAIL: $$sdf is missing"; exit 1; }; \
-	  python3 tests/occ_gate/occ_gate_bench.py $(OCC_GATE_NETLIST) $(KIT_VERILOG) \
+	  python3 $(CHECK_TESTS)/occ_gate/occ_gate_bench.py $(OCC_GATE_NETLIST) $(KIT_VERILOG) \
 	    $(OCC_GATE_TIMING_DIR)/$$corner/occ_timing.txt $$bench || exit 1; \
 	  for run in $(OCC_GATE_RUNS); do \
 	    phase=$${run%,*}; enable=$${run#*,}; \
 	    log=$$bench/$$phase.$$enable.log; \
 	    $(SIM_FOURSTATE) --timescale 1ns/1ps -f $$bench/files.f $(MACRO_MODELS) $(OCC_GATE_FILES) +incdir+$$bench \
 	      --top occ_gate_tb --seed 1 +corner=$$corner +sdf=$$sdf +delays=$$delays +phase=$$phase +enable=$$enable \
-	      > $$log 2>&1; \
+	      $(OCC_GATE_PLUSARGS) > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && grep -q '^OCC GATE PASS' $$log; then \
 	      echo "pass $$corner phase=$$phase enable=$$enable"; \
@@ -252,3 +259,124 @@ occ-gate-check-cases:
 
 cell-budget:
 	LAYOUT_DIR=$(CHECK_LAYOUT) SYNTH_CELLS=$(SYNTH_DIR)/cells.rpt $(OPENROAD) scripts/cell_budget.tcl
+
+# Test entry and exit with both fast clocks running, at both phases of the
+# mode synchronizer, with the bench files of MODE_TESTS (the patched copy of
+# the tests). The RTL check runs the patched OCC unless OCC_MODE_SOURCE names
+# another.
+MODE_SOURCE_DIR ?= $(BUILD)/eco/src
+MODE_TESTS ?= $(MODE_SOURCE_DIR)/tests
+MODE_PHASES = before after
+OCC_MODE_SOURCE ?= $(MODE_SOURCE_DIR)/rtl/bwp_occ.sv
+OCC_MODE_DIR ?= $(CHECKS_DIR)/occ_mode
+OCC_GATE_MODE_DIR ?= $(CHECKS_DIR)/occ_gate_mode/$(CHECK_NAME)
+
+.PHONY: occ-mode-check occ-mode-check-cases occ-gate-mode-check occ-gate-mode-check-cases xcheck-mode-cases occ-paths
+
+occ-mode-check:
+	@test -f $(MODE_TESTS)/occ/occ_tb.sv || { echo "FAIL: no OCC bench in $(MODE_TESTS)"; exit 1; }
+	@test -f $(OCC_MODE_SOURCE) || { echo "FAIL: $(OCC_MODE_SOURCE) is missing"; exit 1; }
+	@failed=0; \
+	for phase in $(MODE_PHASES); do \
+	  echo "mode=$$phase, $(OCC_MODE_SOURCE)"; \
+	  $(MAKE) --no-print-directory -s occ-check CHECK_TESTS=$(MODE_TESTS) OCC_SOURCE=$(OCC_MODE_SOURCE) \
+	    OCC_PLUSARGS=+mode=$$phase OCC_DIR=$(OCC_MODE_DIR)/$$phase || failed=1; \
+	done; \
+	exit $$failed
+
+OCC_MODE_CASES = tests/cases/occ_mode
+OCC_MODE_CASE_DIR = $(CHECKS_DIR)/occ_mode_cases
+
+occ-mode-check-cases:
+	@grep -v '^#' $(OCC_MODE_CASES)/cases.txt | while read -r case message; do \
+	  mkdir -p $(OCC_MODE_CASE_DIR)/$$case; \
+	  patch -s -o - $(OCC_MODE_SOURCE) $(OCC_MODE_CASES)/$$case.patch > $(OCC_MODE_CASE_DIR)/$$case/bwp_occ.sv || exit 1; \
+	  if $(MAKE) --no-print-directory occ-mode-check OCC_MODE_SOURCE=$(OCC_MODE_CASE_DIR)/$$case/bwp_occ.sv \
+	      OCC_MODE_DIR=$(OCC_MODE_CASE_DIR)/$$case/run > $(OCC_MODE_CASE_DIR)/$$case.log 2>&1; then \
+	    echo "missed: $$case passed"; exit 1; \
+	  elif grep -rqF -- "$$message" $(OCC_MODE_CASE_DIR)/$$case/run; then \
+	    echo "caught: $$case"; \
+	  else \
+	    echo "missed: $$case failed without \"$$message\""; exit 1; \
+	  fi; \
+	done
+
+# The same on the routed netlist. The timer also gives the arrivals of
+# scan_mode and of the fast clock at the cell that samples scan_mode in each
+# OCC, so that the bench can place the change at its phase there.
+OCC_GATE_MODE_TIMING = $(MODE_TESTS)/occ_gate/occ_gate_timing.tcl
+
+occ-gate-mode-check:
+	@test -f $(OCC_GATE_MODE_TIMING) || { echo "FAIL: $(OCC_GATE_MODE_TIMING) is missing"; exit 1; }
+	$(MAKE) --no-print-directory occ-gate-timing CHECK_TESTS=$(MODE_TESTS) OCC_GATE_TIMING_SCRIPT=$(OCC_GATE_MODE_TIMING) \
+	  OCC_GATE_TIMING_DIR=$(OCC_GATE_MODE_DIR)/timing
+	@grep -h '^mode' $(OCC_GATE_MODE_DIR)/timing/*.log
+	@failed=0; \
+	for phase in $(MODE_PHASES); do \
+	  echo "mode=$$phase"; \
+	  $(MAKE) --no-print-directory occ-gate-bench CHECK_TESTS=$(MODE_TESTS) OCC_GATE_PLUSARGS=+mode=$$phase \
+	    OCC_GATE_TIMING_DIR=$(OCC_GATE_MODE_DIR)/timing OCC_GATE_RUN_DIR=$(OCC_GATE_MODE_DIR)/$$phase || failed=1; \
+	done; \
+	exit $$failed
+
+OCC_GATE_MODE_CASES = tests/cases/occ_gate_mode
+OCC_GATE_MODE_CASE_DIR = $(CHECKS_DIR)/occ_gate_mode_cases/$(CHECK_NAME)
+
+occ-gate-mode-check-cases:
+	$(MAKE) --no-print-directory occ-gate-timing CHECK_TESTS=$(MODE_TESTS) OCC_GATE_TIMING_SCRIPT=$(OCC_GATE_MODE_TIMING) \
+	  OCC_GATE_TIMING_DIR=$(OCC_GATE_MODE_CASE_DIR)/good OCC_GATE_CORNERS=slow
+	@grep -v '^#' $(OCC_GATE_MODE_CASES)/cases.txt | while read -r case edit message; do \
+	  python3 $(OCC_GATE_MODE_CASES)/bad_mode_sdf.py $$edit $(OCC_GATE_MODE_CASE_DIR)/good/slow \
+	    $(OCC_GATE_MODE_CASE_DIR)/$$case/timing/slow || exit 1; \
+	  if $(MAKE) --no-print-directory occ-gate-bench CHECK_TESTS=$(MODE_TESTS) OCC_GATE_PLUSARGS=+mode=before \
+	      OCC_GATE_TIMING_DIR=$(OCC_GATE_MODE_CASE_DIR)/$$case/timing \
+	      OCC_GATE_RUN_DIR=$(OCC_GATE_MODE_CASE_DIR)/$$case/runs OCC_GATE_CORNERS=slow OCC_GATE_RUNS=early,earliest \
+	      > $(OCC_GATE_MODE_CASE_DIR)/$$case.log 2>&1; then \
+	    echo "missed: $$case passed"; exit 1; \
+	  elif grep -rqF -- "$$message" $(OCC_GATE_MODE_CASE_DIR)/$$case/runs; then \
+	    echo "caught: $$case"; \
+	  else \
+	    echo "missed: $$case failed without \"$$message\""; exit 1; \
+	  fi; \
+	  rm -f $(OCC_GATE_MODE_CASE_DIR)/$$case/timing/slow/routed.sdf; \
+	done
+
+# The reset check's watch of the OCC outputs, on resets released one fast
+# cycle after the clocks start, before the mode synchronizers have settled
+XCHECK_MODE_RTL = $(RTL_FILES:rtl/%=$(MODE_SOURCE_DIR)/rtl/%)
+XCHECK_MODE_CASE_DIR = $(CHECKS_DIR)/xcheck_cases/early_release
+
+xcheck-mode-cases:
+	$(call expect_failure,early_release,$(XCHECK_MODE_CASE_DIR).log,OCC output unknown,$(XCHECK_MODE_CASE))
+
+XCHECK_MODE_CASE = $(MAKE) --no-print-directory xcheck CHECK_TESTS=$(MODE_TESTS) XCHECK_RTL="$(XCHECK_MODE_RTL)" \
+  XCHECK_PLUSARGS="+clock_start=5 +reset_hold=1.1" XCHECK_DIR=$(XCHECK_MODE_CASE_DIR)/run
+
+# Paths from each OCC's mode synchronizer to its clock gate enable and to its
+# pulse counter, one corner and mode a session, the three modes of a corner
+# side by side, with the constraints of SDC_FUNC, SDC_SHIFT and SDC_CAPTURE.
+# Setup is judged at SS and hold at FF.
+OCC_PATHS_DEF ?= $(CHECK_LAYOUT)/final.def
+OCC_PATHS_SLOW_SPEF ?= $(CHECK_LAYOUT)/eco.spef
+OCC_PATHS_FAST_SPEF ?= $(CHECK_LAYOUT)/eco.spef
+OCC_PATHS_DIR ?= $(CHECKS_DIR)/occ_paths/$(CHECK_NAME)
+
+occ-paths:
+	rm -rf $(OCC_PATHS_DIR) && mkdir -p $(OCC_PATHS_DIR)
+	@for corner in slow fast; do \
+	  case $$corner in slow) spef=$(OCC_PATHS_SLOW_SPEF) ;; fast) spef=$(OCC_PATHS_FAST_SPEF) ;; esac; \
+	  for mode in func shift capture; do \
+	    DEF=$(OCC_PATHS_DEF) SPEF=$$spef CORNER=$$corner MODE=$$mode OUT_DIR=$(OCC_PATHS_DIR) LAYOUT_DIR=$(OCC_PATHS_DIR) \
+	      $(OPENROAD) scripts/occ_paths.tcl > $(OCC_PATHS_DIR)/$${corner}_$$mode.log 2>&1 & \
+	  done; \
+	  wait; \
+	done; \
+	failed=0; \
+	for corner in slow fast; do \
+	  for mode in func shift capture; do \
+	    log=$(OCC_PATHS_DIR)/$${corner}_$$mode.log; \
+	    grep -E '^(SS|FF|FAIL|occ paths)' $$log; \
+	    grep -q '^occ paths: passed' $$log || failed=1; \
+	  done; \
+	done; \
+	exit $$failed

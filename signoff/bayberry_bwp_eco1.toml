@@ -1,6 +1,6 @@
 # Release 1.1: the functional ECO on the routed 1.0 database. The design is the
 # 1.0 RTL and bench with the patches in eco/ applied to copies (make eco).
-include = "signoff/bayberry_bwp.limits.toml"
+include = ["signoff/bayberry_bwp.limits.toml", "signoff/bayberry_bwp_eco1.frozen.toml"]
 design = "eco/design.json"
 
 # The constraint audit re-times the routed block with its parasitics for
@@ -63,11 +63,14 @@ scheme = "synchroniser"
 from = ["u_occ_core.trigger", "u_occ_link.trigger"]
 reason = "capture trigger, a scan_clk toggle that each OCC synchronizes into its fast clock"
 
+# scan_mode changes only between modes, and every mode's case analysis holds
+# it constant, so the crossing search finds no crossing from it. Its two-flop
+# synchronizers are checked on the routed netlist by make mode-sync-check.
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["scan_mode"]
 to = ["u_occ_core.u_mode_sync.meta", "u_occ_link.u_mode_sync.meta"]
-reason = "scan_mode is a static tester pin that may change while both fast clocks run; each OCC takes it through a two-flop synchronizer on its free-running fast clock for the clock-gate enable and the pulse counter clear"
+reason = "scan_mode is a static tester pin that may change while both fast clocks run; each OCC takes it through a two-flop synchronizer (no reset) on its free-running fast clock for the clock-gate enable and the pulse counter clear, and the mux select keeps the raw pin, which changes only while the gated clock is low"
 
 [[crossing]]
 scheme = "qualified"
@@ -128,7 +131,12 @@ max = 15000
 [power]
 workload = "test=workload"
 
-# Hand-off views, committed for the chip (make handoff-views), against the ones built from this layout
+# Hand-off views, committed for the chip (make eco-handoff-views), and the
+# frozen exceptions (make eco-frozen), against the ones built from this layout
+[[rebuilt]]
+committed = "signoff/bayberry_bwp_eco1.frozen.toml"
+built = "build/eco/layout/frozen_except.toml"
+
 [[rebuilt]]
 committed = "handoff/*.lef"
 built = "build/eco/handoff/*.lef"

@@ -187,3 +187,47 @@ that covers the finding. Its result is in the README's table and in
        ``CTRL.ENABLE``, and the quiet time counts from that write.
      - ``reset_core``: no grant before the write, and none until the
        programmed time has passed after it.
+
+Findings E1 and E2 concern the release 1.1 functional ECO. The table names
+the check that covers each; as of R19 none of them has run on the kept ECO
+layout, so both rows are open until the ECO configuration's whole sign-off
+(``runs/r19_eco.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The ECO script misses the cap logic of one of the 24 buckets, or
+       wires a mode synchronizer to the wrong net. If equivalence and the
+       netlist simulations ran on the resynthesized patched netlist, which is
+       never placed, every check would pass while the GDS still gave that
+       queue 666 grants in 2,000 cycles instead of 781.
+     - The netlist that sign-off writes from the ECO's database is proved
+       equal to the resynthesized patched RTL and to the patched RTL, with
+       the 1.0 test-pin constants, and the gate-level runs and the OCC
+       checks run on it. The resynthesized netlist is only the source of the
+       new gates.
+     - The ECO configuration's ``equiv`` and ``rtl`` checks; ``gatesim`` on
+       the final netlist, whose ``isolation`` run holds the rate test of all
+       24 buckets at depths 1, 2 and 1023; ``occ-gate-check`` and
+       ``occ-gate-mode-check`` on the ECO's routed netlist.
+   * - E2
+     - high
+     - With the synchronized mode set constant at the synchronizer's output,
+       the paths from the synchronizer to the gate enable and to the counter
+       clear go untimed, and a new flop clocked early from a tap of the free
+       clock could change the enable inside the gate's window again.
+     - The 1.0 case values on the ``scan_mode`` port and the mux selects
+       stay, and nothing is set on the synchronizer's output, so both paths
+       are timed in every mode.
+     - The ECO's sign-off timing, and ``occ-paths``, which reports both paths
+       of each OCC at SS (setup) and FF (hold) in func, shift and capture;
+       not yet run on the kept ECO layout, so its path table is still to be
+       recorded.

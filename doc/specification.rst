@@ -125,10 +125,21 @@ Token buckets (``bwp_quota``) add ``QCFG_RATE / 256`` tokens per cycle up to
 ``QCFG_BURST`` whole tokens plus one cycle's refill, and take one per grant.
 The extra refill keeps a bucket of depth 1 from losing a refill on every
 grant, so a queue at a quarter-token rate really gets a grant every four
-cycles. A queue needs a whole
-token to be eligible unless it is promoted. The bucket is kept as a signed
-fixed-point number with 8 fraction bits and may go down to ``-1024`` whole
-tokens through promoted grants.
+cycles, and a queue at rate 100 gets 781 grants in 2,000 cycles. A queue
+needs a whole token to be eligible unless it is promoted. The bucket is kept
+as a signed fixed-point number with 8 fraction bits and may go down to
+``-1024`` whole tokens through promoted grants.
+
+The bucket register already holds the current cycle's refill, and a grant is
+charged a cycle after it is made, so the register still holds the grant in
+flight. Its cap is therefore one refill above the bucket's: ``QCFG_BURST``
+plus the refill plus the smaller of the refill and one token, compared with
+the fraction in full. The at-least-two flag, which decides a grant right
+after a grant, needs two whole tokens in the register, one of them for the
+grant in flight, and does not count the next cycle's refill. Release 1.0 capped the register at the bucket's own cap,
+which lost the refill's fraction whenever a full bucket had a grant in
+flight: at ``QCFG_BURST`` 1 and rate 100 a queue alone got 666 grants in
+2,000 cycles.
 
 Credits
 -------
@@ -302,6 +313,17 @@ rising edge of ``scan_clk`` toggles a trigger flop, the toggle is synchronized
 into the fast clock, and a two-bit counter opens the gate for exactly two fast
 cycles: one launch and one capture pulse.
 
+``scan_mode`` is a static tester pin, but it may change while both fast
+clocks run. The gate enable and the counter's clear therefore take it through
+a two-flop synchronizer (``u_mode_sync``, no reset) on the free-running fast
+clock, so that the enable changes only on a fast clock edge and the gate's
+latch never samples it while it moves. The synchronized mode follows
+``scan_mode`` within three fast cycles (3.3 ns at ``core_clk``, 3.0 ns at
+``link_clk``), well inside the ``scan_clk`` period that the protocol leaves
+before ``scan_en`` changes. In release 1.0 ``scan_mode`` drove the enable
+directly, and the routed netlist's OCC check saw it change 22.9 ps before a
+``link_clk`` edge at FF, inside the gate's 23.1 ps setup window.
+
 The mux select is not ``scan_en``. It is ``scan_mode`` ANDed with a register
 that takes ``scan_en`` through a two-flop synchronizer on the falling edge of
 the free-running fast clock. The select therefore changes only while the fast
@@ -310,16 +332,23 @@ closed at that time (R10).
 
 Test protocol:
 
-#. ``scan_mode`` is set before the first shift and held through the test.
+#. ``scan_mode`` is set before the first shift and held through the test. It
+   may change while both fast clocks run.
 #. ``scan_en`` changes only in a ``scan_clk`` period with no pulse, and that
    period is followed by another period with no pulse.
 #. After shifting, ``scan_en`` falls, and the trigger (one ``scan_clk``
    pulse) comes at least one full period later.
 #. ``scan_en`` rises at least one full period after the trigger, and the
    first shift edge comes at least one full period after that.
+#. At test exit ``scan_en`` falls first, and ``scan_mode`` falls at least one
+   full period later.
 
 The OCC's control flops (trigger, synchronizers, counter, select) are not on
-the scan chains. The cfg domain is clocked by ``cfg_clk`` in functional mode
+the scan chains. The mode synchronizer starts unknown at power-up, so the gate
+may drop, but never clip, the first two fast clock edges after the clocks
+start. A domain reset must therefore be held for at least two fast cycles
+after the clocks start (2.2 ns at ``core_clk``, 2.0 ns at ``link_clk``), which
+the 8-cycle reset of the interface description covers. The cfg domain is clocked by ``cfg_clk`` in functional mode
 and by ``scan_clk`` in test, through its own clock mux selected by
 ``scan_mode``.
 

@@ -28,6 +28,8 @@ R14  6a2248f  sign-off        -       -        -        -         -        -    
 R15  27fc853  GDS             +55.6   0        +9.7     0         0        86,481  18,505  budgets on parasitics
 R16  cfd7949  sign-off        +58.8   -        +9.3     -         0        -       -       whole sign-off of R15, PASS
 R17  95811bb  release         +58.8   -        +9.3     -         0        -       -       release run of R15, PASS
+R18  84e79cf  bench, OCC      -       -        -        -         -        -       -       new cases on 1.0 RTL and netlist
+R19  4f191e0  ECO GDS         +49.7   0        +10.2    0         0        89,838  16,095  release 1.1 ECO; nets over target
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;
@@ -46,3 +48,8 @@ of 56.9% of the 32,501 um2 core.
 
 ``signoff.csv`` holds the main figures of R16 as ``signoff run --record``
 wrote them; sign-off's record check compares later runs with it.
+
+R18 is ``runs/r18_new_tests_on_10.rst``. R19 is ``runs/r19_eco.rst``: its
+cells are the ECO's cells without fill, and its last column but one there is
+sign-off's nets_rerouted count (a partial run of frozen and goals), not a
+route length.

@@ -29,7 +29,7 @@ R15  27fc853  GDS             +55.6   0        +9.7     0         0        86,48
 R16  cfd7949  sign-off        +58.8   -        +9.3     -         0        -       -       whole sign-off of R15, PASS
 R17  95811bb  release         +58.8   -        +9.3     -         0        -       -       release run of R15, PASS
 R18  84e79cf  bench, OCC      -       -        -        -         -        -       -       new cases on 1.0 RTL and netlist
-R19  4f191e0  ECO GDS         +49.7   0        +10.2    0         0        89,838  16,095  release 1.1 ECO; nets over target
+R19  4f191e0  ECO GDS         +49.7   0        +10.2    -         0        89,838  -       1.1 ECO; 16,095 nets rerouted
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;
@@ -50,6 +50,6 @@ of 56.9% of the 32,501 um2 core.
 wrote them; sign-off's record check compares later runs with it.
 
 R18 is ``runs/r18_new_tests_on_10.rst``. R19 is ``runs/r19_eco.rst``: its
-cells are the ECO's cells without fill, and its last column but one there is
-sign-off's nets_rerouted count (a partial run of frozen and goals), not a
-route length.
+cells are the ECO's cells without fill, its slack the ECO's own report, and
+the rerouted nets sign-off's count from a partial run of frozen and goals,
+over the ECO's target of 15,000.

@@ -63,14 +63,12 @@ scheme = "synchroniser"
 from = ["u_occ_core.trigger", "u_occ_link.trigger"]
 reason = "capture trigger, a scan_clk toggle that each OCC synchronizes into its fast clock"
 
-# scan_mode changes only between modes, and every mode's case analysis holds
-# it constant, so the crossing search finds no crossing from it. Its two-flop
-# synchronizers are checked on the routed netlist by make mode-sync-check.
-[[crossing]]
-scheme = "other"
-from = ["scan_mode"]
-to = ["u_occ_core.u_mode_sync.meta", "u_occ_link.u_mode_sync.meta"]
-reason = "scan_mode is a static tester pin that may change while both fast clocks run; each OCC takes it through a two-flop synchronizer (no reset) on its free-running fast clock for the clock-gate enable and the pulse counter clear, and the mux select keeps the raw pin, which changes only while the gated clock is low"
+# scan_mode may change while both fast clocks run, and each OCC takes it
+# through a two-flop synchronizer (no reset) on its free-running fast clock
+# for the gate enable and the pulse counter clear. Every mode's case analysis
+# holds scan_mode constant, as in 1.0, so sign-off's crossing search finds no
+# crossing from it, and an entry for it matched nothing and failed (R21).
+# make mode-sync-check checks the two synchronizers in the routed netlist.
 
 [[crossing]]
 scheme = "qualified"

@@ -153,7 +153,11 @@ In functional use ``scan_mode`` and ``scan_en`` are held low. The tester
 runs the test as follows (BAYBERRY-BWP specification, Clocks and test):
 
 #. ``scan_mode`` rises before the first shift and stays high through the
-   test.
+   test. From release 1.1 it may rise and fall while both fast clocks run:
+   each OCC takes it through a two-flop synchronizer on its own fast clock,
+   so the clock gate's enable changes only on a fast clock edge. The
+   synchronized mode follows within three fast cycles, well inside the
+   ``scan_clk`` period that the next step leaves.
 #. With ``scan_en`` high, every flop of the chains shifts on ``scan_clk``,
    which both OCCs pass to their domains.
 #. ``scan_en`` changes only in a ``scan_clk`` period with no pulse, and that
@@ -164,6 +168,8 @@ runs the test as follows (BAYBERRY-BWP specification, Clocks and test):
    domain captures on that ``scan_clk`` pulse.
 #. ``scan_en`` rises at least one full period after the trigger, and the
    first shift edge of the unload comes at least one full period after that.
+#. At test exit ``scan_en`` falls first, and ``scan_mode`` falls at least one
+   full period later; the fast clocks may run.
 
 There are 48 chains, each inside one clock domain, from ``scan_in[N]`` to
 ``scan_out[N]``. They hold 15,440 flops. The OCC control flops and the reset
@@ -346,14 +352,19 @@ Known limits
   repair steps add; the ECO repairs to 10 ps in timing that agrees with
   sign-off's within about 1 ps (R15). The tester must hold its inputs past
   the block's mean ``scan_clk`` arrival by its own skew beyond that.
-* ``scan_mode`` reaches both OCCs' clock gates without a synchronizer. A
-  test entry with the fast clocks running can therefore meet a gate's
-  setup window: in R16's gate-level OCC check at FF, ``scan_mode`` reached
-  the link gate's enable 22.9 ps before a ``link_clk`` rise, inside its
-  23.1 ps window. The mode changes inside the test were clean in every
-  run. Until the block changes, the test program should raise
-  ``scan_mode`` with both fast clocks stopped, or initialize the OCC and
-  reset-synchronizer flops, which are not on the chains, after test entry.
+* In release 1.0 ``scan_mode`` reached both OCCs' clock gates without a
+  synchronizer, and a test entry with the fast clocks running could meet a
+  gate's setup window (R16: 22.9 ps before a ``link_clk`` rise at FF,
+  inside the 23.1 ps window). Release 1.1 synchronizes it in each OCC; a
+  chip that integrates 1.0 must still raise and lower ``scan_mode`` with
+  both fast clocks stopped.
+* The mode synchronizers have no reset and start unknown at power-up, so
+  an OCC's gate may drop, but never clip, the first two fast clock edges
+  after the clocks start. Each domain reset must therefore be held low for
+  at least two fast cycles after its clocks start (2.2 ns at
+  ``core_clk``, 2.0 ns at ``link_clk``), which the 8-cycle reset above
+  covers when the clocks run from the start of it (BAYBERRY-BWP
+  specification, Clocks and test).
 * The request throughput is 57.601 GB/s against the 57.6 GB/s required
   (R16 bench). That is one request per core cycle with no margin, so any
   cycle that the chip takes from the fabric side is lost bandwidth.

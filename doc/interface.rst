@@ -432,5 +432,11 @@ block are lost in either reset.
 Test
 ----
 
-``scan_mode`` is 0 in functional use. The test protocol and the OCC are in
-the specification.
+``scan_mode`` is 0 in functional use. From release 1.1 it may change while
+both fast clocks run: each OCC takes it through a two-flop synchronizer on
+its own fast clock, and the synchronized mode follows within three fast
+cycles. ``scan_en`` still changes at least one ``scan_clk`` period after
+``scan_mode``, and at test exit ``scan_en`` falls first and ``scan_mode`` at
+least one period later. A domain reset is held low for at least two fast
+cycles after its clocks start, since the synchronizers have no reset. The
+test protocol and the OCC are in the specification (Clocks and test).

@@ -30,6 +30,8 @@ R16  cfd7949  sign-off        +58.8   -        +9.3     -         0        -    
 R17  95811bb  release         +58.8   -        +9.3     -         0        -       -       release run of R15, PASS
 R18  84e79cf  bench, OCC      -       -        -        -         -        -       -       new cases on 1.0 RTL and netlist
 R19  4f191e0  ECO GDS         +49.7   0        +10.2    -         0        89,838  -       1.1 ECO; 16,095 nets rerouted
+R20  e7c9513  ECO GDS         +49.7   0        +10.1    -         0        90,086  -       exact reuse; 18,292 rerouted
+R21  9ea0393  sign-off        +52.1   -        +9.2     -         0        -       -       whole sign-off of R20, FAIL
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;
@@ -53,3 +55,9 @@ R18 is ``runs/r18_new_tests_on_10.rst``. R19 is ``runs/r19_eco.rst``: its
 cells are the ECO's cells without fill, its slack the ECO's own report, and
 the rerouted nets sign-off's count from a partial run of frozen and goals,
 over the ECO's target of 15,000.
+
+R20 is ``runs/r20_eco_exact.rst``: the ECO trials after R19, and the kept
+ECO with exact gate reuse, since R19's pairing of nets by random values was
+found unsound. R21 is ``runs/r21_signoff_eco.rst``: the whole sign-off of
+R20's layout, which failed gatesim, crossings and electrical and left the
+rerouted-net goal open.

@@ -188,10 +188,11 @@ that covers the finding. Its result is in the README's table and in
      - ``reset_core``: no grant before the write, and none until the
        programmed time has passed after it.
 
-Findings E1 and E2 concern the release 1.1 functional ECO. The table names
-the check that covers each; as of R19 none of them has run on the kept ECO
-layout, so both rows are open until the ECO configuration's whole sign-off
-(``runs/r19_eco.rst``).
+Findings E1 and E2 concern the release 1.1 functional ECO. Both covering
+checks ran in R22, the whole sign-off of the ECO configuration
+(``runs/r22_signoff_eco.rst``), and passed; R20 found on the way that the
+ECO's earlier pairing of nets by random values was unsound, which the cone
+check alone had not caught on its one seed (``runs/r20_eco_exact.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +218,9 @@ layout, so both rows are open until the ECO configuration's whole sign-off
      - The ECO configuration's ``equiv`` and ``rtl`` checks; ``gatesim`` on
        the final netlist, whose ``isolation`` run holds the rate test of all
        24 buckets at depths 1, 2 and 1023; ``occ-gate-check`` and
-       ``occ-gate-mode-check`` on the ECO's routed netlist.
+       ``occ-gate-mode-check`` on the ECO's routed netlist. All passed in
+       R22 (equiv and rtl 6 of 6 each, gatesim 24 of 24, the OCC checks in
+       all eight runs at SS and FF).
    * - E2
      - high
      - With the synchronized mode set constant at the synchronizer's output,
@@ -228,6 +231,6 @@ layout, so both rows are open until the ECO configuration's whole sign-off
        stay, and nothing is set on the synchronizer's output, so both paths
        are timed in every mode.
      - The ECO's sign-off timing, and ``occ-paths``, which reports both paths
-       of each OCC at SS (setup) and FF (hold) in func, shift and capture;
-       not yet run on the kept ECO layout, so its path table is still to be
-       recorded.
+       of each OCC at SS and FF in func, shift and capture; R22's table is in
+       its record, every path timed and met (worst hold +32.7 ps, link
+       counter clear at FF in every mode).

@@ -32,6 +32,7 @@ R18  84e79cf  bench, OCC      -       -        -        -         -        -    
 R19  4f191e0  ECO GDS         +49.7   0        +10.2    -         0        89,838  -       1.1 ECO; 16,095 nets rerouted
 R20  e7c9513  ECO GDS         +49.7   0        +10.1    -         0        90,086  -       exact reuse; 18,292 rerouted
 R21  9ea0393  sign-off        +52.1   -        +9.2     -         0        -       -       whole sign-off of R20, FAIL
+R22  3d8b554  sign-off        +52.1   -        +9.4     -         0        90,089  -       whole sign-off, OPEN (goals)
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;
@@ -48,7 +49,7 @@ sdc,constrained,exceptions,clocks``); its items all passed, and only the
 pending rows that it had been given failed. R15's area is its utilization
 of 56.9% of the 32,501 um2 core.
 
-``signoff.csv`` holds the main figures of R16 as ``signoff run --record``
+``signoff.csv`` holds the main figures of R16 (and of R22, under the ECO's name) as ``signoff run --record``
 wrote them; sign-off's record check compares later runs with it.
 
 R18 is ``runs/r18_new_tests_on_10.rst``. R19 is ``runs/r19_eco.rst``: its
@@ -60,4 +61,7 @@ R20 is ``runs/r20_eco_exact.rst``: the ECO trials after R19, and the kept
 ECO with exact gate reuse, since R19's pairing of nets by random values was
 found unsound. R21 is ``runs/r21_signoff_eco.rst``: the whole sign-off of
 R20's layout, which failed gatesim, crossings and electrical and left the
-rerouted-net goal open.
+rerouted-net goal open. R22 is ``runs/r22_signoff_eco.rst``: the whole sign-off of
+the ECO layout with R21's fixes, SIGNOFF OPEN with only the rerouted-net
+goal open; ``signoff.csv`` now also holds its figures under
+``bayberry_bwp_eco1``.

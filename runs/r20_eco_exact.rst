@@ -1,5 +1,5 @@
 R20: the release 1.1 ECO with exact gate reuse
-=============================================
+==============================================
 
 Runs of the ECO script on the routed 1.0 database (rebuilt by make from
 the committed files, equal to R15's), with the patched netlist of 70,249
@@ -11,19 +11,17 @@ the rerouted count is sign-off's (``signoff run --only frozen,goals``) where
 a number is given, else a comparison of the DEF wiring, which gave 14,711
 where sign-off gave 14,704.
 
-=====================  ======  =======  ======  =====  ======  ======  ======  =======  ==============
-trial                  gates   removed  routed  nets   setup   setup   hold    markers  outcome
-                       added                    rerou. func    capt.   shift
-=====================  ======  =======  ======  =====  ======  ======  ======  =======  ==============
-R19 plan, dead kept    6,585   0        11,579  14,704 -84.4   -83.8   +10.9   0        setup missed
- + area per period     6,585   0        -       -      -84.0   -81.9   +10.6   0        no gain
- + high effort         6,585   0        7,657   -      -       -       -       1,324    route failed
- + faster Vt in place   6,585   0        -       14,202 +16.6   +17.6   +10.5   0        cone check
-                                                                                         failed
-exact reuse, dead kept 8,154   0        11,117  -      -       -       -       707 to   stopped, not
-                                                                               7,274    converging
-exact reuse (kept)     8,154   5,032    12,450  18,292 +49.7   +49.7   +10.1   0        make eco
-=====================  ======  =======  ======  =====  ======  ======  ======  =======  ==============
+======================  =====  =======  ======  ========  =====  =======  =====  ==========  ===================
+trial                   gates  removed  routed  nets      setup  setup    hold   markers     outcome
+                        added                   rerouted  func   capture  shift
+======================  =====  =======  ======  ========  =====  =======  =====  ==========  ===================
+R19 plan, dead kept     6,585  0        11,579  14,704    -84.4  -83.8    +10.9  0           setup missed
++ area per period       6,585  0        -       -         -84.0  -81.9    +10.6  0           no gain
++ high effort           6,585  0        7,657   -         -      -        -      1,324       route failed
++ faster Vt in place    6,585  0        -       14,202    +16.6  +17.6    +10.5  0           cone check failed
+exact reuse, dead kept  8,154  0        11,117  -         -      -        -      707, 7,274  stopped
+exact reuse (kept)      8,154  5,032    12,450  18,292    +49.7  +49.7    +10.1  0           make eco at e7c9513
+======================  =====  =======  ======  ========  =====  =======  =====  ==========  ===================
 
 1.0 before the ECO, same report: setup +55.6 (func and capture), hold +9.7
 (shift, FF). Sign-off counted for the kept run cells_added 8,637,
@@ -74,3 +72,33 @@ Open
   met timing.
 - The cone check is a random-vector screen on four seeds; the proof of the
   ECO's netlist against the patched RTL is sign-off's equiv and rtl checks.
+
+Later: R21's sign-off found the slew of the ``scan_mode`` net over its
+limit, and ``843ffcd`` adds a buffer at that net's driver for each mode
+synchronizer. ``make eco`` with it gave 8,154 cone gates, 482 repair
+buffers, 5,032 removed cells, 12,456 nets routed, 0 markers, setup +39.5 ps
+(func) and +39.9 ps (capture), hold +9.9 ps (shift) by its own report; R22
+signed that layout off.
+
+Grant and bucket paths
+----------------------
+
+``make grant-paths`` on the 1.0 layout and on this run's kept layout, each
+with its own extraction from the layout flow (not sign-off's), worst setup
+slack at SS:
+
+=========  ========  ===========  ===========
+Mode       Group     1.0 ps       1.1 ps
+=========  ========  ===========  ===========
+func       grant     +144.5       +120.5
+func       bucket    +10.1        +6.3
+func       token     +183.6       +128.8
+capture    grant     +126.0       +114.0
+capture    bucket    +56.8        +55.7
+capture    token     +113.4       +64.1
+=========  ========  ===========  ===========
+
+The grant loop stays at one core cycle and meets timing, but with 24 ps
+less margin in func and 12 ps less in capture than 1.0; the specification
+asks that the 1.0 margin be kept, which this does not do.
+

@@ -1,5 +1,5 @@
 R21: whole sign-off of the release 1.1 ECO layout
-================================================
+=================================================
 
 ``make signoff SIGNOFF_ARGS=--record TOOL_THREADS=8`` on a fresh checkout of
 commit ``9ea0393``, with the build folder of the same session (the 1.0 layout

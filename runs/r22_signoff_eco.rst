@@ -112,11 +112,14 @@ signoff``):
     ======  =======  ====  ==============  ==========  =========
 
 - The floorplan, scan-order and port-strip check (``eco-layout-check``)
-  and the acceptance run (``eco-accept``) did not run in R22.
-  ``eco-layout-check`` asks for the 1.0 floorplan with the ECO's
+  and the acceptance run (``eco-accept``) did not run inside the make:
+  ``eco-layout-check`` asked for the 1.0 floorplan with the ECO's
   constraint paths, which the 1.0 floorplan stamp holds, so make began to
-  rebuild the 1.0 layout, and then would have redone the ECO over the
-  signed-off one; the make was stopped during that rebuild. This is a
-  fault of ``eco/eco.mk``, not yet mended. In R21 both passed on R20's
-  layout, which differs from R22's by the two mode buffers and the repair
-  around them.
+  rebuild the 1.0 layout, and would then have redone the ECO over the
+  signed-off one; the make was stopped during that rebuild. Both were then
+  run on R22's layout by their recipe commands, outside make, and passed:
+  utilization 51.99% on the 1.0 floorplan; macros, pins, order, keep-outs,
+  scan, layers and the port strip (4,874 link and 6,548 fabric port cells)
+  on the ECO's final DEF; acceptance at SS and FF and the GDS against the
+  abstract. ``eco/eco.mk`` now runs the floorplan check without the ECO's
+  settings; that change has not yet run inside a whole ``make signoff``.

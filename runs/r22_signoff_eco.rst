@@ -69,9 +69,14 @@ signoff``):
 - OCC on the routed netlist (``occ-gate-check``), entry and exit at both
   phases and both enable delays: SS passed 4 of 4; FF failed 2 of 4, both
   early-phase runs, on a timing check of the core domain's watched leaf flop
-  (``u_tracker.free_map[163]``) at 20.35 ns. The same check passed all
-  eight runs on R21's layout, which lacked the mode buffers. The cause is
-  not traced; the item stands in ``signoff/pending`` as an own row.
+  (``u_tracker.free_map[163]``) at 20.35 ns. Around 20.33 ns the
+  simulator also reports setup checks tripping in many core-domain flops
+  (``u_sched``, for one), each about 7 ps after a change at the flop's
+  input against a 13 to 16 ps limit, while the OCC output's pulses and the
+  leaf's clock stay clean (high 0.560 ns, low 0.551 ns). The source of that
+  input change was not found. The same check passed all eight runs on
+  R21's layout, which lacked the mode buffers. The item stands in
+  ``signoff/pending`` as an own row.
 - Four-state reset (xcheck): passed, control outputs known from 60 ns.
 - Scan shift on the routed netlist: passed, 48 chains, 15,440 flops.
 - Clock insertion and skew in func and capture at SS, TT and FF: passed.

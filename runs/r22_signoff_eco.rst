@@ -75,14 +75,14 @@ signoff``):
   input against a 13 to 16 ps limit, while the OCC output's pulses and the
   leaf's clock stay clean (high 0.560 ns, low 0.551 ns). The source of that
   input change was not found. The same check passed all eight runs on
-  R21's layout, which lacked the mode buffers. A likely cause, found by reasoning and not checked in
-  simulation: each reset synchronizer's bypass is an AO22 selected by the
-  raw ``scan_mode`` and its inverse, so when ``scan_mode`` falls with both
-  inputs high the output dips for an inverter delay; the flops that the
-  simulator names are synchronously reset or set, and with the ECO the fast
-  clocks keep running for the synchronizer's latency after a mode change,
-  so such a dip can reach their inputs just before an edge. In 1.0 the gate
-  closed at once and no edge followed.
+  R21's layout, which lacked the mode buffers. A rerun of that run with a probe showed ``scan_mode`` rising at
+  20.0 ns and the D input of ``u_sched.gnt_onehot[9]``, a synchronously
+  reset flop, falling at 20.328 ns, 7 ps before a core clock edge that the
+  gate still passes during the synchronizer's latency. The OCC bench ties
+  the reset pins low, and each reset synchronizer's bypass, selected by the
+  raw ``scan_mode``, hands the domain the pin's reset at test entry; that
+  is the likely source of the change, not yet confirmed signal by signal.
+  In 1.0 the gate closed at once and no edge followed.
   The item stands in ``signoff/pending`` as an own row.
 - Four-state reset (xcheck): passed, control outputs known from 60 ns.
 - Scan shift on the routed netlist: passed, 48 chains, 15,440 flops.

@@ -101,8 +101,9 @@ reason = "scan flops and chains are added after synthesis, and the RTL ties the 
 
 # The 1.0 routed database is the ECO's start: ports, pin shapes, pin order and
 # outline stay, and no 1.0 cell moves. The cells that the ECO removes are the
-# 1.0 gates of the changed cones, which no longer drive anything; the include
-# lists them.
+# 1.0 gates of the changed cones, which no longer drive anything, and the five
+# reset synchronizer bypass muxes, which the patched cell replaces; the
+# include lists them.
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]

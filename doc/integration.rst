@@ -196,7 +196,9 @@ arrival and must be stable from 5 ns before the next one (a hold budget of
 0 ns). Outputs are valid from 5 ns after each arrival until the next. In
 shift and capture the resets are driven by the tester straight to their
 domains, because ``scan_mode`` bypasses the reset synchronizers. They are
-held inactive around the capture pulses.
+held inactive around the capture pulses. With the resets inactive, test entry and test
+exit leave every domain reset inactive. In 1.0 the bypass mux could pulse a
+domain reset low for about 60 ps when ``scan_mode`` changed.
 
 Resets
 ------

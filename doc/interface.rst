@@ -438,5 +438,7 @@ its own fast clock, and the synchronized mode follows within three fast
 cycles. ``scan_en`` still changes at least one ``scan_clk`` period after
 ``scan_mode``, and at test exit ``scan_en`` falls first and ``scan_mode`` at
 least one period later. A domain reset is held low for at least two fast
-cycles after its clocks start, since the synchronizers have no reset. The
-test protocol and the OCC are in the specification (Clocks and test).
+cycles after its clocks start, since the synchronizers have no reset. With
+the reset inputs high, a change of ``scan_mode`` leaves every domain out of
+reset. The test protocol and the OCC are in the specification (Clocks and
+test).

@@ -354,7 +354,11 @@ and by ``scan_clk`` in test, through its own clock mux selected by
 
 Each domain's reset synchronizer asserts asynchronously and releases through
 two flops. With ``scan_mode`` high the synchronizer is bypassed and the pin
-drives the domain reset directly, so the tester controls it. Functional flops
+drives the domain reset directly, so the tester controls it. The bypass mux
+has a third term, the pin and the synchronizer's output together, so a
+change of ``scan_mode`` while both are released leaves the domain reset
+inactive, whatever the skew between the select and its inverse (release
+1.1). Functional flops
 use synchronous reset, because the kit has no scan flop with an asynchronous
 reset.
 

@@ -188,11 +188,12 @@ that covers the finding. Its result is in the README's table and in
      - ``reset_core``: no grant before the write, and none until the
        programmed time has passed after it.
 
-Findings E1 and E2 concern the release 1.1 functional ECO. Both covering
-checks ran in R22, the whole sign-off of the ECO configuration
-(``runs/r22_signoff_eco.rst``), and passed; R20 found on the way that the
-ECO's earlier pairing of nets by random values was unsound, which the cone
-check alone had not caught on its one seed (``runs/r20_eco_exact.rst``).
+Findings E1 to E3 concern the release 1.1 functional ECO. E3 was not
+found by a reading of the plan but by the routed netlist's OCC check,
+which failed at FF in R22, the whole sign-off of the ECO configuration
+(``runs/r22_signoff_eco.rst``). R20 found on the way that the ECO's
+earlier pairing of nets by random values was unsound, which the cone check
+alone had not caught on its one seed (``runs/r20_eco_exact.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +235,20 @@ check alone had not caught on its one seed (``runs/r20_eco_exact.rst``).
        of each OCC at SS and FF in func, shift and capture; R22's table is in
        its record, every path timed and met (worst hold +32.7 ps, link
        counter clear at FF in every mode).
+   * - E3
+     - high
+     - At test entry, with the resets inactive and both fast clocks
+       running, each reset synchronizer's bypass mux (an AO22 on
+       ``scan_mode`` and its inverse) held neither term for one inverter
+       delay, because the routed ``scan_mode`` tree brings the select after
+       its inverse has fallen. The core, link and core-in-link resets
+       pulsed low for about 60 ps and reset flops of a running domain
+       (R22's failing FF runs, ``runs/r23_eco_reset_bypass.rst``). In the
+       RTL's own gate order the gap opens at test exit instead.
+     - The bypass becomes an AO222 with the consensus term ``rst_in_n &
+       released``, which holds the output high while both inputs are high,
+       whatever the skew. The function is unchanged.
+     - ``occ-gate-check`` and ``occ-gate-mode-check``, whose bench fails any
+       change of a reset synchronizer's output from high while every reset
+       pin is inactive. They fail every run on the 1.0 layout and on R22's
+       at FF, and passed all 24 runs on R23's layout.

@@ -245,9 +245,13 @@ alone had not caught on its one seed (``runs/r20_eco_exact.rst``).
        pulsed low for about 60 ps and reset flops of a running domain
        (R22's failing FF runs, ``runs/r23_eco_reset_bypass.rst``). In the
        RTL's own gate order the gap opens at test exit instead.
-     - The bypass becomes an AO222 with the consensus term ``rst_in_n &
-       released``, which holds the output high while both inputs are high,
-       whatever the skew. The function is unchanged.
+     - The bypass becomes an AO21, ``rst_in_n & scan_mode | released``.
+       The released synchronizer holds the output high through the change
+       whatever the skew, and in test mode a low pin still reaches the
+       domain, since it also clears the synchronizer. A hazard-free mux
+       (AO222 with the consensus term ``rst_in_n & released``) was tried
+       first, but in functional mode it gives the raw pin a path past the
+       synchronizer, which sign-off's crossing check rightly failed (R24).
      - ``occ-gate-check`` and ``occ-gate-mode-check``, whose bench fails any
        change of a reset synchronizer's output from high while every reset
        pin is inactive. They fail every run on the 1.0 layout and on R22's

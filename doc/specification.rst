@@ -354,11 +354,13 @@ and by ``scan_clk`` in test, through its own clock mux selected by
 
 Each domain's reset synchronizer asserts asynchronously and releases through
 two flops. With ``scan_mode`` high the synchronizer is bypassed and the pin
-drives the domain reset directly, so the tester controls it. The bypass mux
-has a third term, the pin and the synchronizer's output together, so a
-change of ``scan_mode`` while both are released leaves the domain reset
-inactive, whatever the skew between the select and its inverse (release
-1.1). Functional flops
+drives the domain reset directly, so the tester controls it. From release 1.1
+the bypass is an AND-OR gate, ``rst_in_n & scan_mode | released``, rather
+than a mux. The synchronizer's output holds the domain reset inactive
+through a change of ``scan_mode`` while both are released, and in test
+mode a low pin still reaches the domain at once, because it also clears
+the synchronizer. The 1.0 mux pulsed the reset low for about 60 ps when
+the select arrived after its inverse. Functional flops
 use synchronous reset, because the kit has no scan flop with an asynchronous
 reset.
 

@@ -100,3 +100,8 @@ watch, passed at SS with the same pulses.
 
 Not run on this layout: the sign-off command and the other own checks.
 R24 is the whole ``make signoff`` of commit ``328880c`` from a clean clone.
+
+Later: R24, the whole sign-off of this fix, failed crossings. The AO222's
+consensus term holds no ``scan_mode``, so in functional mode the raw reset
+pin reaches the domain past its synchronizer. R25 uses an AO21 instead
+(``runs/r24_signoff_eco_ao222.rst``).

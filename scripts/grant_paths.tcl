@@ -25,6 +25,9 @@ read_sdc $sdc_file
 # func case makes constant, so the case moves onto the mux selects, as in the
 # clock check, and scan_mode, which is static in func, starts no path. With
 # the ECO the enables come from a register either way.
+# The reset synchronizers' bypass keeps scan_mode's func value on its select
+# pin, or each reset pin would time as a path past its synchronizer (1.0's
+# mux, and 1.1's AND-OR gate, whose cell the ECO renames).
 proc move_func_case {} {
   if {$::mode eq "func"} {
     unset_case_analysis [get_ports scan_mode]
@@ -33,6 +36,12 @@ proc move_func_case {} {
       set_case_analysis 0 [get_pins $mux.u_ao/A2]
       set_case_analysis 1 [get_pins $mux.u_ao/B2]
     }
+    set bypass [get_pins -quiet {u_rst_*.u_bypass_ao/A2 eco1_u_rst_*_u_bypass_ao/A2}]
+    if {[llength $bypass] != 5} {
+      puts "FAIL: [llength $bypass] reset bypass select pins, expected 5"
+      exit 1
+    }
+    set_case_analysis 0 $bypass
   }
 }
 move_func_case

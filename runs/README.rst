@@ -33,6 +33,9 @@ R19  4f191e0  ECO GDS         +49.7   0        +10.2    -         0        89,83
 R20  e7c9513  ECO GDS         +49.7   0        +10.1    -         0        90,086  -       exact reuse; 18,292 rerouted
 R21  9ea0393  sign-off        +52.1   -        +9.2     -         0        -       -       whole sign-off of R20, FAIL
 R22  3d8b554  sign-off        +52.1   -        +9.4     -         0        90,089  -       whole sign-off, OPEN (goals)
+R23  1a5ceed  ECO GDS         +49.7   0        +10.0    -         0        90,162  -       AO222 reset bypass
+R24  328880c  sign-off        +52.1   -        +9.9     -         0        90,162  -       whole sign-off of R23, FAIL
+R25  90daca4  ECO GDS         +49.6   0        +10.2    -         0        89,997  -       AO21 reset bypass
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;
@@ -65,3 +68,12 @@ rerouted-net goal open. R22 is ``runs/r22_signoff_eco.rst``: the whole sign-off 
 the ECO layout with R21's fixes, SIGNOFF OPEN with only the rerouted-net
 goal open; ``signoff.csv`` now also holds its figures under
 ``bayberry_bwp_eco1``.
+
+R23 is ``runs/r23_eco_reset_bypass.rst``: the cause of R22's failing OCC
+runs (the reset synchronizers' bypass mux pulsing the domain reset at test
+entry) and the ECO with an AO222 bypass. R24 is
+``runs/r24_signoff_eco_ao222.rst``: the whole sign-off of that layout,
+which failed crossings, since the AO222's consensus term gave the raw
+reset a path past its synchronizer. R25 is ``runs/r25_eco_ao21.rst``: the
+ECO with an AO21 bypass, whose crossings and frozen items passed in a
+partial run.

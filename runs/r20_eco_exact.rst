@@ -102,3 +102,7 @@ The grant loop stays at one core cycle and meets timing, but with 24 ps
 less margin in func and 12 ps less in capture than 1.0; the specification
 asks that the 1.0 margin be kept, which this does not do.
 
+Later: the func rows of the table above are the reset pins' paths past
+their synchronizers, not the grant loop, because the script freed the
+reset bypass select in func. With that fixed (``73f3806``) func gives
+capture's figures; R25's record has them for the current layout.

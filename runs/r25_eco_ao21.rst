@@ -47,6 +47,31 @@ On this layout:
   with the ECO's own parasitics, with no change on any of the five reset
   synchronizer outputs.
 
+Grant and bucket paths
+----------------------
+
+``scripts/grant_paths.tcl`` (``make grant-paths``'s script) at ``73f3806``
+on the 1.0 layout and on this one, each with the flow's own extraction,
+worst setup slack at SS. Func and capture now agree, as they must, since
+the clocks and the logic are the same:
+
+==============  ===========  ===========
+Group           1.0 ps       1.1 ps
+==============  ===========  ===========
+grant           +126.0       +114.2
+bucket          +56.8        +56.2
+token flags     +113.4       +63.1
+==============  ===========  ===========
+
+The grant loop keeps 114.2 ps, 11.8 ps less than in 1.0, so the 1.0
+margin is not kept. Until ``73f3806`` the script's func figures (R20:
+grant +144.5 and +120.5 ps, bucket +10.1 and +6.3 ps) were not the grant
+loop: the script lifts the func case on ``scan_mode`` to time through the
+OCC gates, which also freed the reset bypass select, and the worst paths
+were the reset pins' paths past their synchronizers under the 1 ns reset
+bound. On this layout that gave -78.6 ps into ``u_quota.bucket[50]``
+before the fix. The script now holds the five bypass selects at 0 in func.
+
 The hand-off views, frozen exceptions and ``doc/layout.png`` of
 ``2e6da2e`` come from this run. R26 is the whole ``make signoff`` of
 ``cf4c0f2`` from a clean clone.

@@ -36,6 +36,7 @@ R22  3d8b554  sign-off        +52.1   -        +9.4     -         0        90,08
 R23  1a5ceed  ECO GDS         +49.7   0        +10.0    -         0        90,162  -       AO222 reset bypass
 R24  328880c  sign-off        +52.1   -        +9.9     -         0        90,162  -       whole sign-off of R23, FAIL
 R25  90daca4  ECO GDS         +49.6   0        +10.2    -         0        89,997  -       AO21 reset bypass
+R26  cf4c0f2  sign-off        +52.1   -        +9.2     -         0        89,997  -       whole sign-off, OPEN (goals)
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;
@@ -76,4 +77,7 @@ entry) and the ECO with an AO222 bypass. R24 is
 which failed crossings, since the AO222's consensus term gave the raw
 reset a path past its synchronizer. R25 is ``runs/r25_eco_ao21.rst``: the
 ECO with an AO21 bypass, whose crossings and frozen items passed in a
-partial run.
+partial run. R26 is ``runs/r26_signoff_eco.rst``: the whole sign-off of the
+AO21 ECO from a clean clone, SIGNOFF OPEN with only the rerouted-net goal
+open, every own check passing; ``signoff.csv`` holds its figures under
+``bayberry_bwp_eco1``.

@@ -37,6 +37,9 @@ R23  1a5ceed  ECO GDS         +49.7   0        +10.0    -         0        90,16
 R24  328880c  sign-off        +52.1   -        +9.9     -         0        90,162  -       whole sign-off of R23, FAIL
 R25  90daca4  ECO GDS         +49.6   0        +10.2    -         0        89,997  -       AO21 reset bypass
 R26  cf4c0f2  sign-off        +52.1   -        +9.2     -         0        89,997  -       whole sign-off, OPEN (goals)
+R28  ebf1472  sign-off        +52.1   -        +9.2     -         0        89,997  -       same, own checks inside make
+R29  (tree)   ECO GDS         +17.8   0        +10.1    -         0        89,143  -       one cap compare; not kept
+R30  (tree)   ECO GDS         +49.6   0        +10.2    -         0        89,997  -       grant loop +134.7 kept
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;
@@ -81,3 +84,15 @@ partial run. R26 is ``runs/r26_signoff_eco.rst``: the whole sign-off of the
 AO21 ECO from a clean clone, SIGNOFF OPEN with only the rerouted-net goal
 open, every own check passing; ``signoff.csv`` holds its figures under
 ``bayberry_bwp_eco1``.
+
+R27, the same whole make on ``aa1201b``, was ended by a restart of the
+machine before its verdict and decided nothing. R28 is
+``runs/r28_signoff_eco.rst``: the whole ``make signoff`` of ``ebf1472``
+from a clean clone, with the same figures as R26 and every own check and
+the acceptance run passing inside the make. R29 is
+``runs/r29_eco_one_compare.rst``: a trial of the bucket patch with one cap
+compare a queue, from a working tree (``eco/rtl.patch`` changed), not kept.
+R30 is ``runs/r30_eco_grant_margin.rst``: the ECO with the grant-loop step
+of ``5f011c2``, run from the working tree just before that commit, which
+restores the grant loop's 1.0 setup margin with 72 threshold-voltage
+changes in place.

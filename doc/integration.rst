@@ -10,20 +10,26 @@ test and time the block. Ports and registers are described in BAYBERRY-BWP
 interface, and the sizes behind the floorplan in BAYBERRY-BWP specification
 (Floorplan).
 
-Figures marked R16 come from the whole sign-off of the R15 layout. Figures
-marked "hand-off" come from ``make handoff`` and ``make accept`` on the same
-layout, and time the block with the parasitics that the layout flow
-extracts rather than with sign-off's own extraction.
+The block delivered is release 1.1, the functional ECO on the routed 1.0
+layout. Figures marked R31 come from the whole sign-off of the ECO's
+layout, and figures marked "hand-off" from ``make eco-handoff`` and ``make
+eco-accept`` on it, which time the block with the parasitics that the
+layout flow extracts rather than with sign-off's own extraction. Figures
+marked R16 (release 1.0, the R15 layout) are kept where no 1.1 figure was
+taken; the ECO moved no cell and no pin of 1.0.
 
 Views
 -----
 
-``make handoff`` builds the views from the routed layout in ``build/layout``
-into ``build/handoff``. Every timing session in it loads one corner only.
-A rebuild from the same layout gave the same files byte for byte, on the
-R12 layout and again on R15. ``make handoff-views`` copies the small text
-views into ``handoff/`` for the repository, and the sign-off run compares
-those copies with a fresh build.
+``make eco-handoff`` builds the views from the ECO's routed layout in
+``build/eco/layout`` into ``build/eco/handoff`` (``make handoff`` does the
+same for the 1.0 layout in ``build/layout``). Every timing session in it
+loads one corner only. A rebuild from the same layout gave the same files
+byte for byte on the R12 and R15 layouts, and the small text views of the
+ECO's layout built in R28 and R31 equal the committed ones byte for byte.
+``make eco-handoff-views`` copies the small text views into ``handoff/``
+for the repository, and the sign-off run compares those copies with a fresh
+build.
 
 ==================================  ==========  ==================================================
 File                                Committed   Contents
@@ -49,7 +55,7 @@ File                                Committed   Contents
                                                 budget
 ==================================  ==========  ==================================================
 
-``build/handoff/timing`` also holds the full reports of the worst paths for
+``build/eco/handoff/timing`` also holds the full reports of the worst paths for
 each clock pair, and each port's slack, for every mode and corner.
 
 Outline, pins and keep-outs
@@ -93,7 +99,8 @@ The supply pins are the block's M8 and M9 straps, 1.6 um wide every 21.6 um
 for each of VDD and VSS, with M9 running north to south and M8 east to west.
 The chip joins them at these pin shapes across the whole block. With every
 M9 strap as a supply, the block's own static drop was 2.14% on VDD and 2.12%
-on VSS at 100.9 mW (R16), against 3% per rail. The drops of the two levels
+on VSS at 101.04 mW (R31; 1.0 gave the same drops at 100.9 mW), against 3%
+per rail. The drops of the two levels
 add, so the chip's grid may drop at most 0.86% on VDD and 0.88% on VSS up to
 the block's M9 straps.
 
@@ -111,16 +118,17 @@ pin. Func and capture gave the same figures.
 =======  ======  ================  ==========  ===========
 Corner   Domain  Sinks             Insertion   Skew
 =======  ======  ================  ==========  ===========
-SS       core    13,549            310.6 ps    51.1 ps
-SS       link    1,871             244.0 ps    42.4 ps
-TT       core    13,549            229.1 ps    37.4 ps
-TT       link    1,871             182.7 ps    38.4 ps
-FF       core    13,549            185.1 ps    32.3 ps
-FF       link    1,871             149.7 ps    35.8 ps
+SS       core    13,551            311.2 ps    51.4 ps
+SS       link    1,873             244.1 ps    42.5 ps
+TT       core    13,551            229.5 ps    37.7 ps
+TT       link    1,873             182.7 ps    38.4 ps
+FF       core    13,551            185.6 ps    32.6 ps
+FF       link    1,873             149.7 ps    35.8 ps
 =======  ======  ================  ==========  ===========
 
-The figures are those of R16's clock check, on sign-off's parasitics of
-each corner, against the specification's 350 ps and 80 ps.
+The figures are those of R31's clock check, on sign-off's parasitics of
+each corner, against the specification's 350 ps and 80 ps. The two new
+sinks of each domain are the OCC's mode synchronizer flops.
 
 The port budgets count from the mean clock arrival of the block's registers,
 so the chip balances its own trees to that arrival. The hand-off timing
@@ -132,14 +140,14 @@ of the constraints' driving cell (a BUFx4 of about 8 ps at SS).
 ==============  ======  ============================  ==============================
 Clock           Corner  Mean arrival, early / late    Latest sink
 ==============  ======  ============================  ==============================
-``core_clk``    SS      230.0 / 271.3 ps              304.0 ps
-``core_clk``    FF      138.0 / 160.3 ps              177.4 ps
+``core_clk``    SS      230.4 / 271.8 ps              304.7 ps
+``core_clk``    FF      138.2 / 160.6 ps              177.8 ps
 ``link_clk``    SS      175.5 / 208.0 ps              243.8 ps
 ``link_clk``    FF      101.3 / 118.2 ps              149.0 ps
-``cfg_clk``     SS      95.2 / 112.7 ps               113.7 ps
+``cfg_clk``     SS      95.3 / 112.8 ps               113.8 ps
 ``cfg_clk``     FF      56.0 / 65.2 ps                66.2 ps
-``scan_clk``    SS      272.4 / 319.2 ps (shift)      376.0 ps (shift)
-``scan_clk``    FF      167.2 / 193.4 ps (shift)      231.1 ps (shift)
+``scan_clk``    SS      272.8 / 319.7 ps (shift)      376.2 ps (shift)
+``scan_clk``    FF      167.4 / 193.6 ps (shift)      231.2 ps (shift)
 ==============  ======  ============================  ==============================
 
 All figures in this table are hand-off figures in func mode, except
@@ -220,7 +228,7 @@ The constraints of each mode are resolved into plain SDC, one file a mode
 and corner, that needs nothing but the netlist and the kit's Liberty. Each
 was read without a warning in a plain OpenROAD session with only the kit,
 the netlist and the file, and written again with every command intact
-(``make handoff``). The port delays count from a reference register, the
+(``make eco-handoff``). The port delays count from a reference register, the
 one nearest the mean arrival at that corner, which is why the SS and FF
 files differ. They differ in nothing else.
 
@@ -277,8 +285,8 @@ The views leave some of the work to the chip:
   a run-time copy whose clock gate cells have no ``when`` condition on their
   clock arc. With the kit's file as it is, a clock gate whose enable is held
   at 1 passes no rising edge, so the registers behind both OCCs go untimed.
-  A plain OpenROAD session of the netlist and SPEF with the resolved func
-  constraints at SS reported a worst ``core_clk`` setup slack of 404.7 ps,
+  On the 1.0 layout, a plain OpenROAD session of the netlist and SPEF with
+  the resolved func constraints at SS reported a worst ``core_clk`` setup slack of 404.7 ps,
   on an OCC flop ahead of the gate. With the condition removed, the same
   session reported 56.8 ps on ``u_quota.bucket[70]``, against 56.5 ps in the
   hand-off timing, and the same hold figures.
@@ -291,7 +299,7 @@ The views leave some of the work to the chip:
 Acceptance run
 --------------
 
-``make accept`` places the block from its views alone in a small top
+``make eco-accept`` (``make accept`` for the 1.0 layout) places the block from its views alone in a small top
 (``tests/accept/accept_top.v``), in a die 20 um larger on every side, and
 reads it with the ASAP7 kit in OpenROAD, once at SS and once at FF. It
 checks that:
@@ -327,18 +335,18 @@ such as the missing derate (17 to 30 ps) or the common-path credit (up to
 ==================  ===========  ===========  ===========  ===========
 Bus                 SS setup     SS hold      FF setup     FF hold
 ==================  ===========  ===========  ===========  ===========
-link inputs         55.4         116.2        300.4        66.6
-link outputs        255.7        100.4        428.3        42.8
-fabric inputs       65.4         87.5         316.4        57.4
-fabric outputs      140.8        93.0         375.9        17.8
-register inputs     1,519.5      483.7        1,969.9      241.4
-register outputs    2,147.5      100.5        2,257.4      43.4
+link inputs         49.5         117.2        298.7        66.5
+link outputs        255.5        100.5        428.1        42.7
+fabric inputs       64.7         97.4         316.6        59.1
+fabric outputs      139.3        92.2         375.8        18.9
+register inputs     1,519.5      509.0        1,970.0      253.1
+register outputs    2,147.4      100.4        2,257.5      43.5
 largest difference  2.6 ps       (fabric)     2.1 ps       (fabric)
 ==================  ===========  ===========  ===========  ===========
 
 The table gives the flat block's worst slack in ps without the common-path
-credit (hand-off). The model's worst figures were within 2.6 ps of them at
-SS and 0.9 ps at FF, and the last row is the largest difference on any one
+credit (hand-off, R31's layout). The model's worst figures were within 1.0
+ps of them at SS and 0.4 ps at FF, and the last row is the largest difference on any one
 port. ``make accept-cases`` shows the run failing on five bad views that
 ``tests/cases/accept`` makes: a link pin moved by 1 um, the register port's
 acknowledge moved to the south edge, the outline 4 um taller, a scan output
@@ -348,7 +356,7 @@ model. Each failed with the message that the cases list gives.
 Known limits
 ------------
 
-* The worst hold slack at sign-off is +9.3 ps (R16), on shift-mode port
+* The worst hold slack at sign-off is +9.2 ps (R31; +9.3 ps in 1.0), on shift-mode port
   paths at FF. In shift every input is a tester input with a hold budget of
   0 ns, and the block meets it only through the hold buffers that its
   repair steps add; the ECO repairs to 10 ps in timing that agrees with
@@ -375,20 +383,21 @@ Known limits
   at most about 3.5 GB/s of CXL.cache writes, and twelve tenants together
   about 0.73 writes a cycle (BAYBERRY-BWP specification, Snoop responses).
   Full rate with writes needs CXL.io writes in the mix.
-* The block has 86,481 cells after the ECO and 78,712 after placement
-  (R15), far over the plan's 50,000; 7,318 of them are hold buffers
-  (runs, R15 cell budget).
+* The block has 89,997 cells (R31): 86,481 in the 1.0 layout, 78,712 of
+  them after placement (R15), with 8,556 added and 5,040 removed by the
+  1.1 ECO. That is far over the plan's 50,000; 7,318 of the 1.0 cells are
+  hold buffers (runs, R15 cell budget).
 * The DRC check judges a random draw of 71 of the die's 352 windows in each
-  run (R16).
-* Three mutants survive (R16): the core clock mux select in shift, a
-  token-bucket carry of one queue, and the register port's capture
-  condition. Each shows only under sequences that the test protocol or the
-  register handshake rules out, or moves one grant by one cycle.
-* A token bucket of depth 1 loses refills at rates that are not 256/k, so
-  at ``QCFG_BURST`` 1 a queue gets fewer grants than its rate (666 instead
-  of 781 in 2,000 cycles at rate 100). The specification promises that the
-  extra refill prevents this. Depth 2 and more keep the rate. This was
-  found by a probe of the RTL and is open.
+  run (R16, R31).
+* Two mutants survive (R31): the core clock mux select in shift and the
+  register port's capture condition. Each shows only under sequences that
+  the test protocol or the register handshake rules out.
+* In release 1.0 a token bucket of depth 1 loses refills at rates that are
+  not 256/k, so at ``QCFG_BURST`` 1 a queue gets fewer grants than its rate
+  (666 instead of 781 in 2,000 cycles at rate 100). Release 1.1 caps the
+  bucket at the burst plus one cycle's refill, fraction included, as the
+  specification states, and keeps the rate at depths 1, 2 and 1023 in the
+  bench and the gate-level runs (R31).
 * The timing models leave out path exceptions with ``-through`` or ``-to``,
   give clock-to-output delays without on-chip variation, and cannot give
   the common-path credit on outputs (see above).

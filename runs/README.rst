@@ -40,6 +40,7 @@ R26  cf4c0f2  sign-off        +52.1   -        +9.2     -         0        89,99
 R28  ebf1472  sign-off        +52.1   -        +9.2     -         0        89,997  -       same, own checks inside make
 R29  (tree)   ECO GDS         +17.8   0        +10.1    -         0        89,143  -       one cap compare; not kept
 R30  (tree)   ECO GDS         +49.6   0        +10.2    -         0        89,997  -       grant loop +134.7 kept
+R31  5f011c2  sign-off        +52.1   -        +9.2     -         0        89,997  -       whole sign-off, OPEN (goals)
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;
@@ -96,3 +97,7 @@ R30 is ``runs/r30_eco_grant_margin.rst``: the ECO with the grant-loop step
 of ``5f011c2``, run from the working tree just before that commit, which
 restores the grant loop's 1.0 setup margin with 72 threshold-voltage
 changes in place.
+R31 is ``runs/r31_signoff_eco.rst``: the whole ``make signoff`` of
+``5f011c2`` from a clean clone, SIGNOFF OPEN with only the rerouted-net
+goal open, every own check passing inside the make, the grant loop at
++134.7 ps; ``signoff.csv`` holds its figures under ``bayberry_bwp_eco1``.

@@ -26,7 +26,7 @@ bayberry_bwp_eco1,exceptions,20
 bayberry_bwp_eco1,hold_slack_ns,0.00921
 bayberry_bwp_eco1,max_delays_ns,1
 bayberry_bwp_eco1,period_ns,1.111
-bayberry_bwp_eco1,power_mw,101.039
+bayberry_bwp_eco1,power_mw,101.041
 bayberry_bwp_eco1,setup_slack_ns,0.052133
 bayberry_bwp_eco1,synth_cells,70095
 bayberry_bwp_eco1,timed_endpoints,70504

@@ -191,12 +191,15 @@ that covers the finding. Its result is in the README's table and in
 Findings E1 to E3 concern the release 1.1 functional ECO. E3 was not
 found by a reading of the plan but by the routed netlist's OCC check,
 which failed at FF in R22 (``runs/r22_signoff_eco.rst``). The
-covering checks of all three passed in R26 and again in R31, the whole
+covering checks of all three passed in R26, R31 and R33, each the whole
 sign-off of the ECO configuration from a clean clone with every own check
 inside the same make (``runs/r26_signoff_eco.rst``,
-``runs/r31_signoff_eco.rst``). R20 found on the way that the ECO's
-earlier pairing of nets by random values was unsound, which the cone check
-alone had not caught on its one seed (``runs/r20_eco_exact.rst``).
+``runs/r31_signoff_eco.rst``, ``runs/r33_signoff_eco.rst``); R33's
+verdict was SIGNOFF PASS. R20 found on the way that the ECO's earlier
+pairing of nets by random values was unsound, which the cone check alone
+had not caught on its one seed (``runs/r20_eco_exact.rst``). Since R32
+the ECO reuses only 1.0 nets that ABC's SAT sweeping proves equal
+(``runs/r32_eco_proved_twins.rst``), and E1's checks judge the result.
 
 .. list-table::
    :header-rows: 1
@@ -223,8 +226,8 @@ alone had not caught on its one seed (``runs/r20_eco_exact.rst``).
        the final netlist, whose ``isolation`` run holds the rate test of all
        24 buckets at depths 1, 2 and 1023; ``occ-gate-check`` and
        ``occ-gate-mode-check`` on the ECO's routed netlist. All passed in
-       R26 and R31 (equiv and rtl 6 of 6 each, gatesim 24 of 24, the OCC
-       checks in 8 of 8 and 16 of 16 runs at SS and FF).
+       R26, R31 and R33 (equiv and rtl 6 of 6 each, gatesim 24 of 24, the
+       OCC checks in 8 of 8 and 16 of 16 runs at SS and FF).
    * - E2
      - high
      - With the synchronized mode set constant at the synchronizer's output,
@@ -238,7 +241,7 @@ alone had not caught on its one seed (``runs/r20_eco_exact.rst``).
        of each OCC at SS and FF in func, shift and capture; R26's table is in
        its record, every path timed and met (worst hold +36.3 ps, link
        counter clear at FF in every mode), and R28 and R31 gave the same
-       figures.
+       figures; R33 gave +36.5 ps there.
    * - E3
      - high
      - At test entry, with the resets inactive and both fast clocks
@@ -260,5 +263,5 @@ alone had not caught on its one seed (``runs/r20_eco_exact.rst``).
        change of a reset synchronizer's output from high while every reset
        pin is inactive. They fail every run on the 1.0 layout and on R22's
        at FF, and passed all 24 runs on R25's layout, in R26's make
-       signoff, and in R28's and R31's; ``crossings`` passed with the AO21
-       in R26 and R31.
+       signoff, and in R28's, R31's and R33's; ``crossings`` passed with
+       the AO21 in R26, R31 and R33.

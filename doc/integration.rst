@@ -11,7 +11,7 @@ interface, and the sizes behind the floorplan in BAYBERRY-BWP specification
 (Floorplan).
 
 The block delivered is release 1.1, the functional ECO on the routed 1.0
-layout. Figures marked R31 come from the whole sign-off of the ECO's
+layout. Figures marked R33 come from the whole sign-off of the ECO's
 layout, and figures marked "hand-off" from ``make eco-handoff`` and ``make
 eco-accept`` on it, which time the block with the parasitics that the
 layout flow extracts rather than with sign-off's own extraction. Figures
@@ -26,7 +26,8 @@ Views
 same for the 1.0 layout in ``build/layout``). Every timing session in it
 loads one corner only. A rebuild from the same layout gave the same files
 byte for byte on the R12 and R15 layouts, and the small text views of the
-ECO's layout built in R28 and R31 equal the committed ones byte for byte.
+ECO's layout built in R33 equal the committed ones (sign-off's rebuilt
+check, 16 of 16).
 ``make eco-handoff-views`` copies the small text views into ``handoff/``
 for the repository, and the sign-off run compares those copies with a fresh
 build.
@@ -99,7 +100,7 @@ The supply pins are the block's M8 and M9 straps, 1.6 um wide every 21.6 um
 for each of VDD and VSS, with M9 running north to south and M8 east to west.
 The chip joins them at these pin shapes across the whole block. With every
 M9 strap as a supply, the block's own static drop was 2.14% on VDD and 2.12%
-on VSS at 101.04 mW (R31; 1.0 gave the same drops at 100.9 mW), against 3%
+on VSS at 100.98 mW (R33; 1.0 gave the same drops at 100.9 mW), against 3%
 per rail. The drops of the two levels
 add, so the chip's grid may drop at most 0.86% on VDD and 0.88% on VSS up to
 the block's M9 straps.
@@ -118,15 +119,15 @@ pin. Func and capture gave the same figures.
 =======  ======  ================  ==========  ===========
 Corner   Domain  Sinks             Insertion   Skew
 =======  ======  ================  ==========  ===========
-SS       core    13,551            311.2 ps    51.4 ps
-SS       link    1,873             244.1 ps    42.5 ps
-TT       core    13,551            229.5 ps    37.7 ps
+SS       core    13,551            310.6 ps    50.9 ps
+SS       link    1,873             244.0 ps    42.4 ps
+TT       core    13,551            229.1 ps    37.3 ps
 TT       link    1,873             182.7 ps    38.4 ps
-FF       core    13,551            185.6 ps    32.6 ps
+FF       core    13,551            185.1 ps    32.2 ps
 FF       link    1,873             149.7 ps    35.8 ps
 =======  ======  ================  ==========  ===========
 
-The figures are those of R31's clock check, on sign-off's parasitics of
+The figures are those of R33's clock check, on sign-off's parasitics of
 each corner, against the specification's 350 ps and 80 ps. The two new
 sinks of each domain are the OCC's mode synchronizer flops.
 
@@ -140,14 +141,14 @@ of the constraints' driving cell (a BUFx4 of about 8 ps at SS).
 ==============  ======  ============================  ==============================
 Clock           Corner  Mean arrival, early / late    Latest sink
 ==============  ======  ============================  ==============================
-``core_clk``    SS      230.4 / 271.8 ps              304.7 ps
-``core_clk``    FF      138.2 / 160.6 ps              177.8 ps
+``core_clk``    SS      230.3 / 271.6 ps              304.0 ps
+``core_clk``    FF      138.1 / 160.5 ps              177.5 ps
 ``link_clk``    SS      175.5 / 208.0 ps              243.8 ps
 ``link_clk``    FF      101.3 / 118.2 ps              149.0 ps
-``cfg_clk``     SS      95.3 / 112.8 ps               113.8 ps
+``cfg_clk``     SS      95.2 / 112.7 ps               113.7 ps
 ``cfg_clk``     FF      56.0 / 65.2 ps                66.2 ps
-``scan_clk``    SS      272.8 / 319.7 ps (shift)      376.2 ps (shift)
-``scan_clk``    FF      167.4 / 193.6 ps (shift)      231.2 ps (shift)
+``scan_clk``    SS      272.6 / 319.5 ps (shift)      376.1 ps (shift)
+``scan_clk``    FF      167.3 / 193.6 ps (shift)      231.2 ps (shift)
 ==============  ======  ============================  ==============================
 
 All figures in this table are hand-off figures in func mode, except
@@ -335,18 +336,19 @@ such as the missing derate (17 to 30 ps) or the common-path credit (up to
 ==================  ===========  ===========  ===========  ===========
 Bus                 SS setup     SS hold      FF setup     FF hold
 ==================  ===========  ===========  ===========  ===========
-link inputs         49.5         117.2        298.7        66.5
-link outputs        255.5        100.5        428.1        42.7
-fabric inputs       64.7         97.4         316.6        59.1
-fabric outputs      139.3        92.2         375.8        18.9
-register inputs     1,519.5      509.0        1,970.0      253.1
-register outputs    2,147.4      100.4        2,257.5      43.5
+link inputs         55.5         116.2        300.3        66.4
+link outputs        255.7        100.5        428.2        42.7
+fabric inputs       65.7         87.7         316.4        57.4
+fabric outputs      140.9        93.0         376.0        17.7
+register inputs     1,519.6      483.7        1,970.0      241.4
+register outputs    2,147.5      100.5        2,257.4      43.4
 largest difference  2.6 ps       (fabric)     2.1 ps       (fabric)
 ==================  ===========  ===========  ===========  ===========
 
 The table gives the flat block's worst slack in ps without the common-path
-credit (hand-off, R31's layout). The model's worst figures were within 1.0
-ps of them at SS and 0.4 ps at FF, and the last row is the largest difference on any one
+credit (hand-off, R33's layout, ``make eco-accept`` inside R33's make).
+The model's figure for each bus was within 2.6 ps of the flat one at SS
+and 1.0 ps at FF, and the last row is the largest difference on any one
 port. ``make accept-cases`` shows the run failing on five bad views that
 ``tests/cases/accept`` makes: a link pin moved by 1 um, the register port's
 acknowledge moved to the south edge, the outline 4 um taller, a scan output
@@ -356,11 +358,12 @@ model. Each failed with the message that the cases list gives.
 Known limits
 ------------
 
-* The worst hold slack at sign-off is +9.2 ps (R31; +9.3 ps in 1.0), on shift-mode port
+* The worst hold slack at sign-off is +9.2 ps (R33; +9.3 ps in 1.0), on shift-mode port
   paths at FF. In shift every input is a tester input with a hold budget of
   0 ns, and the block meets it only through the hold buffers that its
-  repair steps add; the ECO repairs to 10 ps in timing that agrees with
-  sign-off's within about 1 ps (R15). The tester must hold its inputs past
+  repair steps add; the 1.0 ECO stage repairs to 10 ps in timing that
+  agrees with sign-off's within about 1 ps (R15), and the 1.1 ECO changes
+  no 1.0 net that its patch did not touch. The tester must hold its inputs past
   the block's mean ``scan_clk`` arrival by its own skew beyond that.
 * In release 1.0 ``scan_mode`` reached both OCCs' clock gates without a
   synchronizer, and a test entry with the fast clocks running could meet a
@@ -383,13 +386,13 @@ Known limits
   at most about 3.5 GB/s of CXL.cache writes, and twelve tenants together
   about 0.73 writes a cycle (BAYBERRY-BWP specification, Snoop responses).
   Full rate with writes needs CXL.io writes in the mix.
-* The block has 89,997 cells (R31): 86,481 in the 1.0 layout, 78,712 of
-  them after placement (R15), with 8,556 added and 5,040 removed by the
+* The block has 89,232 cells (R33): 86,481 in the 1.0 layout, 78,712 of
+  them after placement (R15), with 6,430 added and 3,679 removed by the
   1.1 ECO. That is far over the plan's 50,000; 7,318 of the 1.0 cells are
   hold buffers (runs, R15 cell budget).
 * The DRC check judges a random draw of 71 of the die's 352 windows in each
-  run (R16, R31).
-* Two mutants survive (R31): the core clock mux select in shift and the
+  run (R16, R33).
+* Two mutants survive (R33): the core clock mux select in shift and the
   register port's capture condition. Each shows only under sequences that
   the test protocol or the register handshake rules out.
 * In release 1.0 a token bucket of depth 1 loses refills at rates that are
@@ -397,7 +400,7 @@ Known limits
   (666 instead of 781 in 2,000 cycles at rate 100). Release 1.1 caps the
   bucket at the burst plus one cycle's refill, fraction included, as the
   specification states, and keeps the rate at depths 1, 2 and 1023 in the
-  bench and the gate-level runs (R31).
+  bench and the gate-level runs (R33).
 * The timing models leave out path exceptions with ``-through`` or ``-to``,
   give clock-to-output delays without on-chip variation, and cannot give
   the common-path credit on outputs (see above).

@@ -41,6 +41,9 @@ R28  ebf1472  sign-off        +52.1   -        +9.2     -         0        89,99
 R29  (tree)   ECO GDS         +17.8   0        +10.1    -         0        89,143  -       one cap compare; not kept
 R30  (tree)   ECO GDS         +49.6   0        +10.2    -         0        89,997  -       grant loop +134.7 kept
 R31  5f011c2  sign-off        +52.1   -        +9.2     -         0        89,997  -       whole sign-off, OPEN (goals)
+R32  788a45e  ECO GDS         +53.8   0        +9.8     -         0        89,232  -       proved reuse; 14,753 rerouted
+R33  88f7e57  sign-off        +58.8   -        +9.2     -         0        89,232  -       whole sign-off, PASS
+R34  88f7e57  release         +58.8   -        +9.2     -         0        89,232  -       release run of R33
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;
@@ -101,3 +104,11 @@ R31 is ``runs/r31_signoff_eco.rst``: the whole ``make signoff`` of
 ``5f011c2`` from a clean clone, SIGNOFF OPEN with only the rerouted-net
 goal open, every own check passing inside the make, the grant loop at
 +134.7 ps; ``signoff.csv`` holds its figures under ``bayberry_bwp_eco1``.
+R32 is ``runs/r32_eco_proved_twins.rst``: the ECO that reuses 1.0 nets
+proved equal by SAT sweeping and holds the 1.0 nets that its patch did not
+touch during repair, its trials from the working tree and ``make eco`` at
+the scripts of ``788a45e``, with a partial sign-off of its layout. R33 is
+``runs/r33_signoff_eco.rst``: the whole ``make signoff`` of ``88f7e57``
+from a clean clone, SIGNOFF PASS with every own check passing inside the
+make; ``signoff.csv`` holds its figures under ``bayberry_bwp_eco1``. R34 is
+``runs/r34_release_eco.rst``: the release run on R33's clone and build.

@@ -30,15 +30,14 @@ What changed
 Trials
 ------
 
-=====  ======================  =====  =======  ======  =====  =====  =======  =======  ======  ============
-trial  change                  cone   repair   removed new    other  rewired  in all   setup   hold shift
-                               gates  buffers          nets   pins   only              func
-=====  ======================  =====  =======  ======  =====  =====  =======  =======  ======  ============
-R31    exact reuse only        8,073  474      5,040   8,638  3,754  1,034    18,486   +49.6   +10.2
-1      proved twins (2,000)    6,362  401      3,679   6,767  4,369  785      15,600   +49.7   +10.1
-2      + repair holds 1.0 nets 6,362  61       3,679   6,427  4,031  638      14,775   +51.2   +10.3
-4      limit 50,000, make eco  6,362  59       3,679   6,425  4,016  642      14,762   +53.8   +9.8
-=====  ======================  =====  =======  ======  =====  =====  =======  =======  ======  ============
+=====  =======================  ==========  ==============  =======  ========  ==========  ============  ======  ==========  ==========
+trial  change                   cone gates  repair buffers  removed  new nets  other pins  rewired only  in all  setup func  hold shift
+=====  =======================  ==========  ==============  =======  ========  ==========  ============  ======  ==========  ==========
+R31    exact reuse only         8,073       474             5,040    8,638     3,754       1,034         18,486  +49.6       +10.2
+1      proved twins (2,000)     6,362       401             3,679    6,767     4,369       785           15,600  +49.7       +10.1
+2      + repair holds 1.0 nets  6,362       61              3,679    6,427     4,031       638           14,775  +51.2       +10.3
+4      limit 50,000, make eco   6,362       59              3,679    6,425     4,016       642           14,762  +53.8       +9.8
+=====  =======================  ==========  ==============  =======  ========  ==========  ============  ======  ==========  ==========
 
 The R31 row is R28's split of the same layout. 1.0 before the ECO, same
 report: setup +55.6 ps (func and capture), hold +9.7 ps (shift, FF).

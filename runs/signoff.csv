@@ -18,16 +18,16 @@ bayberry_bwp,wire_length_um,951622
 bayberry_bwp_eco1,bench_req_gbps,57.601
 bayberry_bwp_eco1,bench_rsp_gbps,57.606
 bayberry_bwp_eco1,bench_snoop_ns,6.22
-bayberry_bwp_eco1,cell_area_um2,12460.9
+bayberry_bwp_eco1,cell_area_um2,12390.6
 bayberry_bwp_eco1,core_area_um2,32501
 bayberry_bwp_eco1,die_area_um2,33405.6
 bayberry_bwp_eco1,excepted_endpoints,778
 bayberry_bwp_eco1,exceptions,20
-bayberry_bwp_eco1,hold_slack_ns,0.00921
+bayberry_bwp_eco1,hold_slack_ns,0.009178
 bayberry_bwp_eco1,max_delays_ns,1
 bayberry_bwp_eco1,period_ns,1.111
-bayberry_bwp_eco1,power_mw,101.041
-bayberry_bwp_eco1,setup_slack_ns,0.052133
+bayberry_bwp_eco1,power_mw,100.978
+bayberry_bwp_eco1,setup_slack_ns,0.058783
 bayberry_bwp_eco1,synth_cells,70095
 bayberry_bwp_eco1,timed_endpoints,70504
-bayberry_bwp_eco1,wire_length_um,978401
+bayberry_bwp_eco1,wire_length_um,972924

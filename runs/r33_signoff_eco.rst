@@ -1,0 +1,90 @@
+R33: whole sign-off of the ECO with proved net reuse, SIGNOFF PASS
+==================================================================
+
+``make signoff SIGNOFF_ARGS=--record TOOL_THREADS=8`` on a clean clone of
+commit ``88f7e57`` with an empty build folder, started at 06:07:20, with CI
+(``.ci/run`` on another fresh clone of the same commit, empty HOME) at the
+lowest priority beside it for its first six minutes. The make ended with
+exit status 0 after 2,573 s: sign-off passed, and every own check and the
+acceptance run passed inside it.
+
+Times (15 cores, layout at eight threads), from the files' times: synthesis
+and the 1.0 layout 5.5 minutes (to 06:12:47), the ECO with its synthesis
+and the GDS 3.4 (to 06:16:11), the hand-off views 1.5 (to 06:17:44), the
+sign-off run 24.8 (to 06:42:35), the own checks and the acceptance run 7.6;
+42.9 minutes in all. CI passed in 6 minutes 10 seconds.
+
+Verdict::
+
+  SIGNOFF PASS bayberry_bwp_eco1: 30 passed; not applicable: antenna,
+  levels, faults, record
+
+``signoff/pending`` was empty. The record check wrote its 16 figures to
+``runs/signoff.csv`` and compared none (``--record``).
+
+Figures, against R31 and 1.0's whole sign-off R16
+-------------------------------------------------
+
+==========================  ================  ================  ================
+Figure                      R33               R31               1.0 (R16)
+==========================  ================  ================  ================
+Setup, SS func              +58.8 ps          +52.1 ps          +58.8 ps
+Setup, SS capture           +69.7 ps          +63.0 ps          +64.9 ps
+Setup, SS shift             +337.4 ps         +339.4 ps         +357.6 ps
+Hold, worst (shift, FF)     +9.2 ps           +9.2 ps           +9.3 ps
+Hold, func and capture, FF  +20.1 ps          +20.3 ps          +20.3 ps
+Grant loop, SS (own)        +135.7 ps         +134.7 ps         +126.0 ps
+Synthesized cells           70,095            70,095            68,598
+Placed cells (no fill)      89,232            89,997            86,481
+Cells added, removed        6,430, 3,679      8,556, 5,040      -
+Cells moved, resized        0, 76             0, 72             -
+Rerouted nets               14,753            18,463            -
+Power, TT workload          100.978 mW        101.041 mW        100.9 mW
+Static IR drop              2.14% VDD,        2.14% VDD,        2.14% VDD,
+                            2.12% VSS         2.12% VSS         2.12% VSS
+Lines, branches covered     99.37%, 97.46%    99.37%, 97.46%    99.28%, 97.21%
+Mutants caught              29 of 30, 19 of   29 of 30, 19 of   28 of 30, 19 of
+                            20 control        20 control        20 control
+Gate-level runs             24 of 24          24 of 24          24 of 24
+==========================  ================  ================  ================
+
+The ECO goals: cells_added 6,430 (at most 12,000), cells_removed 3,679
+(9,500), cells_moved 0 (0), nets_rerouted 14,753 (15,000); all nine goals
+passed. The grant loop row is ``make grant-paths`` on each layout (one
+corner a session, flow extraction; func and capture alike). The 76 resized
+cells are threshold-voltage changes in place, which change no wire.
+
+Own checks and acceptance, inside the make
+------------------------------------------
+
+- OCC on the patched RTL, two- and four-state, entry and exit at both
+  synchronizer phases: 8 of 8 passed.
+- OCC on the routed netlist at SS and FF: ``occ-gate-check`` 8 of 8,
+  ``occ-gate-mode-check`` 16 of 16. In all 24 runs no domain reset output
+  left its high level (five synchronizer outputs watched). In three FF
+  runs (``early.latest`` of the gate check and of both mode-check passes) a
+  timing check tripped at the core OCC's select synchronizer's first stage
+  (``u_select_sync.meta``, the ``scan_en`` synchronizer of 1.0) at
+  130.34 ns, and the runs passed: the bench's settling of a first stage
+  inside its window ran there for the first time (0 trips in R28 and R31).
+  No first stage of a mode synchronizer or of the link OCC tripped.
+- Four-state reset: control outputs known from 60 ns.
+- Scan shift: 48 chains, 15,440 flops, 394 shifts.
+- Clock insertion and skew, func and capture alike: SS core 310.6 / 50.9
+  ps, link 244.0 / 42.4 ps; TT core 229.1 / 37.3 ps, link 182.7 / 38.4 ps;
+  FF core 185.1 / 32.2 ps, link 149.7 / 35.8 ps; limits 350 and 80 ps.
+- SLVT share: 2,396 of 89,232 cells, 2.7%.
+- OCC synchronizer paths (E2), twelve paths a mode and corner: worst setup
+  at SS +638.4 ps (link gate enable, func), worst hold at FF +36.5 ps (link
+  counter clear, in func, shift and capture).
+- ``mode-sync-check``: both synchronizers, each on its own fast clock.
+- ``eco-layout-check``: utilization 51.99% on the 1.0 floorplan; macros,
+  pins, order, keep-outs, scan, layers and the port strip (4,871 link and
+  6,475 fabric port cells) on the ECO's final DEF.
+- ``eco-accept``: every check at SS and FF, and the abstract against the
+  GDS.
+
+``make grant-paths`` on this clone after the run, worst setup at SS, func
+and capture alike: grant loop +135.7 ps (1.0 +126.0), bucket +55.8 ps (1.0
++56.8), token flags +60.2 ps (1.0 +113.4). ``make eco-picture`` drew
+``doc/layout.png`` from this layout.

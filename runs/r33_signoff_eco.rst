@@ -88,3 +88,22 @@ Own checks and acceptance, inside the make
 and capture alike: grant loop +135.7 ps (1.0 +126.0), bucket +55.8 ps (1.0
 +56.8), token flags +60.2 ps (1.0 +113.4). ``make eco-picture`` drew
 ``doc/layout.png`` from this layout.
+
+After R33
+---------
+
+- The development build's ECO layout, made by ``make eco TOOL_THREADS=8``
+  from the same scripts before R33 (R32's trial 4), has a final DEF and
+  netlist byte-identical to R33's, so the ECO repeats exactly on a clean
+  clone.
+- The ``[[crossing]]`` entry for ``scan_mode`` was tried again on that
+  layout (``signoff run ... --only crossings`` with a copy of the
+  configuration holding a synchroniser entry from ``scan_mode`` to both
+  mode synchronizers' first stages): ``fail synchroniser/scan_mode: ...
+  matches no crossing that an earlier entry has not taken``, as in R21.
+  Sign-off searches each mode with its case analysis, and every mode holds
+  ``scan_mode`` constant (E2 keeps the 1.0 case values), so the crossing
+  exists only between modes, where no search looks. The configuration has
+  no such entry; ``make mode-sync-check`` (both synchronizers in the routed
+  netlist, each on its own fast clock, first stage feeding only the
+  second) and the OCC benches' entry and exit runs stand in.

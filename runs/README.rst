@@ -44,6 +44,7 @@ R31  5f011c2  sign-off        +52.1   -        +9.2     -         0        89,99
 R32  788a45e  ECO GDS         +53.8   0        +9.8     -         0        89,232  -       proved reuse; 14,753 rerouted
 R33  88f7e57  sign-off        +58.8   -        +9.2     -         0        89,232  -       whole sign-off, PASS
 R34  88f7e57  release         +58.8   -        +9.2     -         0        89,232  -       release run of R33
+R35  88f7e57  sign-off        +58.8   -        +9.3     -         0        -       -       1.0 configuration, 1.0 layout
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;
@@ -112,3 +113,5 @@ the scripts of ``788a45e``, with a partial sign-off of its layout. R33 is
 from a clean clone, SIGNOFF PASS with every own check passing inside the
 make; ``signoff.csv`` holds its figures under ``bayberry_bwp_eco1``. R34 is
 ``runs/r34_release_eco.rst``: the release run on R33's clone and build.
+R35 is ``runs/r35_config10.rst``: release 1.0's configuration on the 1.0
+layout that R33 rebuilt, every check passing once the 1.0 GDS was built.

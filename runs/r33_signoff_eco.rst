@@ -19,6 +19,43 @@ Verdict::
   SIGNOFF PASS bayberry_bwp_eco1: 30 passed; not applicable: antenna,
   levels, faults, record
 
+The checks, as the run printed them (notes left out)::
+
+  PASS  lock         2 of 2 items passed, 3 s
+  PASS  rebuilt      16 of 16 items passed, 3 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 35 s
+  PASS  size         2 of 2 items passed, 51 s
+  PASS  structure    7 of 7 items passed, 62 s
+  PASS  grid         7 of 7 items passed, 114 s
+  PASS  frozen       6 of 6 items passed, 138 s
+  PASS  design       14 of 14 items passed, 138 s
+  PASS  lvs          7 of 7 items passed, 194 s
+  PASS  equiv        6 of 6 items passed, 232 s
+  PASS  bench        18 of 18 items passed, 298 s
+  PASS  coverage     3 of 3 items passed, 323 s
+  PASS  crossings    12 of 12 items passed, 387 s
+  PASS  parasitics   3 of 3 items passed, 462 s
+  PASS  electrical   19 of 19 items passed, 464 s
+  PASS  slack        63 of 63 items passed, 464 s
+  PASS  corners      14 of 14 items passed, 464 s
+  PASS  rtl          6 of 6 items passed, 470 s
+  PASS  macros       15 of 15 items passed, 634 s
+  PASS  power        5 of 5 items passed, 636 s
+  PASS  gatesim      24 of 24 items passed, 732 s
+  PASS  routing      5 of 5 items passed, 774 s
+  PASS  drc          3 of 3 items passed, 800 s
+  PASS  ir           2 of 2 items passed, 817 s
+  PASS  mutants      2 of 2 items passed, 959 s
+  PASS  exceptions   3 of 3 items passed, 1457 s
+  PASS  clocks       27 of 27 items passed, 1457 s
+  PASS  constrained  26 of 26 items passed, 1458 s
+  PASS  sdc          35 of 35 items passed, 1459 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+
 ``signoff/pending`` was empty. The record check wrote its 16 figures to
 ``runs/signoff.csv`` and compared none (``--record``).
 

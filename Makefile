@@ -19,6 +19,7 @@ include tools/tools.mk
 .PRECIOUS: $(LAYOUT_DIR)/%.png.inputs
 -include model/murphi/model.mk
 -include eco/eco.mk
+-include eco2/stage.mk
 
 # Sources, as design.json lists them
 design_field = $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) $(1) $(2))

@@ -131,27 +131,11 @@ max = 15000
 [power]
 workload = "test=workload"
 
-# Hand-off views, committed for the chip (make eco-handoff-views), and the
-# frozen exceptions (make eco-frozen), against the ones built from this layout
+# The frozen exceptions (make eco-frozen), against the ones built from this
+# layout. The hand-off views are release 1.2's, checked by its configuration.
 [[rebuilt]]
 committed = "signoff/bayberry_bwp_eco1.frozen.toml"
 built = "build/eco/layout/frozen_except.toml"
-
-[[rebuilt]]
-committed = "handoff/*.lef"
-built = "build/eco/handoff/*.lef"
-
-[[rebuilt]]
-committed = "handoff/*.lib"
-built = "build/eco/handoff/*.lib"
-
-[[rebuilt]]
-committed = "handoff/*.sdc"
-built = "build/eco/handoff/*.sdc"
-
-[[rebuilt]]
-committed = "handoff/*.txt"
-built = "build/eco/handoff/*.txt"
 
 # Port bits that the interface description fixes
 [[allow]]

@@ -254,11 +254,28 @@ occ-gate-check-cases:
 	  fi; \
 	done
 
-# Cells of each layout stage by the step that added them, from the stage DEFs
-.PHONY: cell-budget
+# Cells of each layout stage by the step that added them, from the stage DEFs.
+# STAGE_DEFS adds the DEFs of ECO stages made on top of CHECK_LAYOUT's final
+# stage, as NAME=PATH in order (NAME is the prefix of the ECO's cells), and
+# STAGE_LOGS their logs as NAME=PATH; BUDGET_DETAIL=1 adds the hold buffers
+# by path and the last stage's cells by threshold voltage and area.
+# cell-budget-1.1 runs it on release 1.1's layout: the 1.0 layout's stages,
+# then the 1.1 ECO's final DEF as the stage eco1.
+.PHONY: cell-budget cell-budget-1.1
+
+STAGE_DEFS ?=
+STAGE_LOGS ?=
+BUDGET_DETAIL ?=
+CELL_BUDGET_ENV = LAYOUT_DIR=$(CHECK_LAYOUT) SYNTH_CELLS=$(SYNTH_DIR)/cells.rpt \
+  $(if $(STAGE_DEFS),STAGE_DEFS="$(STAGE_DEFS)") $(if $(STAGE_LOGS),STAGE_LOGS="$(STAGE_LOGS)") \
+  $(if $(BUDGET_DETAIL),BUDGET_DETAIL=$(BUDGET_DETAIL))
 
 cell-budget:
-	LAYOUT_DIR=$(CHECK_LAYOUT) SYNTH_CELLS=$(SYNTH_DIR)/cells.rpt $(OPENROAD) scripts/cell_budget.tcl
+	$(strip $(CELL_BUDGET_ENV)) $(OPENROAD) scripts/cell_budget.tcl
+
+cell-budget-1.1:
+	$(MAKE) --no-print-directory cell-budget CHECK_LAYOUT=$(ECO_BASE_LAYOUT) \
+	  STAGE_DEFS=eco1=$(ECO_LAYOUT)/final.def STAGE_LOGS=eco1=$(ECO_LAYOUT)/eco1.log BUDGET_DETAIL=1
 
 # Test entry and exit with both fast clocks running, at both phases of the
 # mode synchronizer, with the bench files of MODE_TESTS (the patched copy of
@@ -380,3 +397,96 @@ occ-paths:
 	  done; \
 	done; \
 	exit $$failed
+
+# Scan shift with routed delays while every functional input moves. The
+# timer writes the whole design's SDF a corner under the shift constraints,
+# with the register that the tester's port delays count from
+# (scripts/scan_timed_sdf.tcl). The bench (scripts/scan_timed_bench.py, built
+# on make scan-check's bench) shifts every chain with random data on scan_clk
+# alone, scan_en and scan_mode at 1 and the resets inactive, and gives every
+# functional input a new value 0 ps after each scan_clk edge at the port;
+# scan_in moves at the tester's time, the scan_clk arrival at that register.
+# The fast corner runs the SDF's minimum delays, the slow one its maximum.
+# The D checks of the scan flops whose SE is on scan_en are left out of the
+# SDF (scripts/scan_timed_waive.py), as shift stops timing their hold;
+# SCAN_TIMED_WAIVE=no keeps them. The verdict of each corner comes from
+# scripts/scan_timed_judge.py.
+SCAN_TIMED_NETLIST ?= $(CHECK_LAYOUT)/final.v
+SCAN_TIMED_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
+SCAN_TIMED_DEF ?= $(CHECK_LAYOUT)/final.def
+SCAN_TIMED_SPEF ?= $(or $(SPEF),$(CHECK_LAYOUT)/eco.spef)
+SCAN_TIMED_DIR ?= $(CHECKS_DIR)/scan_timed/$(CHECK_NAME)
+SCAN_TIMED_TIMING_DIR ?= $(SCAN_TIMED_DIR)/timing
+SCAN_TIMED_RUN_DIR ?= $(SCAN_TIMED_DIR)/runs
+SCAN_TIMED_CORNERS ?= fast slow
+SCAN_TIMED_WAIVE ?= yes
+SCAN_TIMED_PLUSARGS ?=
+
+.PHONY: scan-shift-timed scan-shift-timed-sdf scan-shift-timed-bench scan-shift-timed-cases
+
+scan-shift-timed:
+	$(MAKE) --no-print-directory scan-shift-timed-sdf
+	$(MAKE) --no-print-directory scan-shift-timed-bench
+
+scan-shift-timed-sdf:
+	rm -rf $(SCAN_TIMED_TIMING_DIR) && mkdir -p $(SCAN_TIMED_TIMING_DIR)
+	@for corner in $(SCAN_TIMED_CORNERS); do \
+	  out=$(SCAN_TIMED_TIMING_DIR)/$$corner; \
+	  DEF=$(SCAN_TIMED_DEF) SPEF=$(SCAN_TIMED_SPEF) SDC_SHIFT=$(SDC_SHIFT) CORNER=$$corner OUT_DIR=$$out LAYOUT_DIR=$$out \
+	    $(OPENROAD) scripts/scan_timed_sdf.tcl > $(SCAN_TIMED_TIMING_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(SCAN_TIMED_TIMING_DIR)/$$corner.log; echo "FAIL $$corner: no SDF"; exit 1; }; \
+	  echo "$$corner: $$(grep -E '^reference:' $(SCAN_TIMED_TIMING_DIR)/$$corner.log)"; \
+	done
+
+scan-shift-timed-bench:
+	rm -rf $(SCAN_TIMED_RUN_DIR) && mkdir -p $(SCAN_TIMED_RUN_DIR)
+	python3 scripts/scan_timed_bench.py $(SCAN_TIMED_NETLIST) $(SCAN_TIMED_CHAINS) $(KIT_VERILOG) $(SCAN_TIMED_RUN_DIR)/bench
+	@failed=0; \
+	for corner in $(SCAN_TIMED_CORNERS); do \
+	  case $$corner in slow) delays=MAXIMUM ;; fast) delays=MINIMUM ;; *) echo "FAIL $$corner: no such corner"; exit 1 ;; esac; \
+	  timing=$(SCAN_TIMED_TIMING_DIR)/$$corner; \
+	  run=$(SCAN_TIMED_RUN_DIR)/$$corner; \
+	  mkdir -p $$run; \
+	  if [ ! -f $$timing/shift.sdf ] || [ ! -f $$timing/reference.txt ]; then \
+	    echo "FAIL $$corner: $$timing/shift.sdf or reference.txt is missing"; failed=1; continue; \
+	  fi; \
+	  python3 scripts/scan_timed_bench.py --reference $$timing/reference.txt $$run/reference.svh || { failed=1; continue; }; \
+	  sdf=$$timing/shift.sdf; \
+	  if [ "$(SCAN_TIMED_WAIVE)" = yes ]; then \
+	    sdf=$$run/shift_waived.sdf; \
+	    python3 scripts/scan_timed_waive.py $$timing/shift.sdf $(SCAN_TIMED_RUN_DIR)/bench/waived.txt $$sdf \
+	      || { failed=1; continue; }; \
+	  fi; \
+	  $(SIM_FOURSTATE) --timescale 1ns/1ps -f $(SCAN_TIMED_RUN_DIR)/bench/files.f $(MACRO_MODELS) +incdir+$$run \
+	    --top scan_timed_tb --seed 1 +corner=$$corner +sdf=$$sdf +delays=$$delays $(SCAN_TIMED_PLUSARGS) \
+	    > $$run/run.log 2>&1; \
+	  python3 scripts/scan_timed_judge.py $$corner $$? $$run/run.log || failed=1; \
+	  rm -f $$run/shift_waived.sdf; \
+	done; \
+	exit $$failed
+
+# Each case of cases.txt runs the bench at the fast corner on the SDF of the
+# layout: tie_se on a netlist with one scan flop's SE tied to 0, none on the
+# netlist itself, with the D checks waived or kept.
+SCAN_TIMED_CASES = tests/cases/scan_timed
+SCAN_TIMED_CASE_DIR = $(CHECKS_DIR)/scan_timed_cases/$(CHECK_NAME)
+
+scan-shift-timed-cases:
+	$(MAKE) --no-print-directory scan-shift-timed-sdf SCAN_TIMED_TIMING_DIR=$(SCAN_TIMED_CASE_DIR)/timing SCAN_TIMED_CORNERS=fast
+	@grep -v '^#' $(SCAN_TIMED_CASES)/cases.txt | while read -r case edit waive message; do \
+	  netlist=$(SCAN_TIMED_NETLIST); \
+	  if [ $$edit != none ]; then \
+	    python3 $(SCAN_TIMED_CASES)/$$edit.py $(SCAN_TIMED_NETLIST) $(SCAN_TIMED_CHAINS) $(SCAN_TIMED_CASE_DIR)/$$case \
+	      || exit 1; \
+	    netlist=$(SCAN_TIMED_CASE_DIR)/$$case/final.v; \
+	  fi; \
+	  if $(MAKE) --no-print-directory scan-shift-timed-bench SCAN_TIMED_NETLIST=$$netlist SCAN_TIMED_WAIVE=$$waive \
+	      SCAN_TIMED_TIMING_DIR=$(SCAN_TIMED_CASE_DIR)/timing SCAN_TIMED_RUN_DIR=$(SCAN_TIMED_CASE_DIR)/$$case/runs \
+	      SCAN_TIMED_CORNERS=fast > $(SCAN_TIMED_CASE_DIR)/$$case.log 2>&1; then \
+	    echo "missed: $$case passed"; exit 1; \
+	  elif grep -qF -- "$$message" $(SCAN_TIMED_CASE_DIR)/$$case.log; then \
+	    echo "caught: $$case: $$(grep -m1 '^FAIL' $(SCAN_TIMED_CASE_DIR)/$$case.log | cut -c1-300)"; \
+	  else \
+	    echo "missed: $$case failed without \"$$message\", see $(SCAN_TIMED_CASE_DIR)/$$case.log"; exit 1; \
+	  fi; \
+	done

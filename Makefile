@@ -169,15 +169,15 @@ early: $(PLACED_DEF) views
 early-synth: $(SYNTH_NETLIST) views
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early_synth -j $(TOOL_THREADS)
 
-# The whole sign-off of release 1.1 (the ECO's layout), then the project's own
-# checks of what it does not measure; the checks run even when the command
-# fails, and either failure fails the target. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv. The hand-off views come first, since sign-off compares the
-# committed ones with them.
-signoff: eco views eco-handoff
+# The whole sign-off of release 1.2 (the recovery stage's layout), then the
+# project's own checks of what it does not measure; the checks run even when
+# the command fails, and either failure fails the target. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv. The hand-off views come first, since sign-off
+# compares the committed ones with them.
+signoff: eco2 views eco2-handoff
 	status=0; \
-	signoff run $(ECO_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) -k eco-checks eco-accept || status=1; \
+	signoff run $(STAGE_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) -k eco2-checks eco2-accept || status=1; \
 	exit $$status
 
 # Release 1.0 on its own layout, which stays the ECO's start
@@ -196,10 +196,10 @@ doc/layout.png: $(LAYOUT_DIR)/final.png
 doc/layout_placed.png: $(LAYOUT_DIR)/place.png
 	convert $< -resize 900x -colors 256 $@
 
-# Continuous integration: the lock, and the design, bench, coverage and mutants of release 1.1 (the
-# patched RTL and bench); the 1.0 flow through placement, its equivalence and early checks
+# Continuous integration: the lock, and the design, bench, coverage and mutants of release 1.2 (the
+# patched RTL and bench of 1.1); the 1.0 flow through placement, its equivalence and early checks
 ci-signoff: views eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(TOOL_THREADS)
+	signoff run $(STAGE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(TOOL_THREADS)
 
 ci: ci-signoff equivalence-placed early layout-check
 

@@ -3,10 +3,8 @@
 # SE pins on the scan_en net, through its buffers and inverter pairs
 set scan_d_pins {}
 set level [dict create]
-foreach net [get_nets -of_objects [get_ports scan_en]] {
-  dict set level [get_full_name $net] 1
-}
-set nets [get_nets -of_objects [get_ports scan_en]]
+set nets [get_nets scan_en]
+dict set level [get_full_name $nets] 1
 while {[llength $nets]} {
   set next {}
   foreach net $nets {

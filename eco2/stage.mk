@@ -44,7 +44,7 @@ $(STAGE_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.odb $(STAGE_LAYOUT)/stage.inputs
 	  $(STAGE_SDC) $(PNR) eco2/stage.tcl > $(STAGE_LAYOUT)/stage.log 2>&1 || { tail -30 $(STAGE_LAYOUT)/stage.log; exit 1; }
 	@cp -p $(STAGE_LAYOUT)/stage.inputs $(STAGE_LAYOUT)/stage.inputs.built
 
-$(STAGE_LAYOUT)/final.def $(STAGE_LAYOUT)/final.v $(STAGE_LAYOUT)/stage.spef: $(STAGE_LAYOUT)/final.odb ;
+$(STAGE_LAYOUT)/final.def $(STAGE_LAYOUT)/final.v $(STAGE_LAYOUT)/eco.spef: $(STAGE_LAYOUT)/final.odb ;
 
 # The 1.1 cells that the stage removed, as sign-off's frozen exceptions
 $(STAGE_LAYOUT)/frozen_except.toml: $(STAGE_LAYOUT)/final.odb eco/frozen_except.py
@@ -117,7 +117,7 @@ eco2-accept: eco2
 eco2-grant-paths: $(STAGE_LAYOUT)/final.def
 	@mkdir -p $(GRANT_DIR)
 	for mode in func capture; do \
-	  DEF=$(STAGE_LAYOUT)/final.def SPEF=$(STAGE_LAYOUT)/stage.spef CORNER=slow MODE=$$mode $(STAGE_SDC) \
+	  DEF=$(STAGE_LAYOUT)/final.def SPEF=$(STAGE_LAYOUT)/eco.spef CORNER=slow MODE=$$mode $(STAGE_SDC) \
 	    $(OPENROAD) scripts/grant_paths.tcl > $(GRANT_DIR)/release12_$$mode.log 2>&1 || exit 1; \
 	done
 	grep -h "^paths" $(GRANT_DIR)/release12_*.log | sed 's/^/1.2 /'

@@ -7,7 +7,7 @@ set start_spef [file normalize $::env(STAGE_START_SPEF)]
 
 # Each step saves a database, and STAGE_FROM names the one that a rerun
 # starts from.
-set steps {open opened holds held ties tied power powered route routed finish final}
+set steps {open opened holds held delays delayed ties tied power powered route routed finish final}
 set resume [expr {[info exists ::env(STAGE_FROM)] ? $::env(STAGE_FROM) : ""}]
 
 # Margins, in the library's unit (ps)
@@ -21,8 +21,12 @@ set power_setup_slack 150.0
 # setup targets of each mode: 1.1's worst slack at SS
 array set setup_target {func 58.8 shift 337.4 capture 69.7}
 # tie sharing: loads of one tie cell, and their distance from it in um
-set tie_fanout 8
-set tie_distance 12.0
+set tie_fanout 16
+set tie_distance 20.0
+# delay cells for hold chains, shortest delay first. The platform bars them
+# from every tool with the other low-drive cells, and the list stays so: only
+# the delay step of this stage places them, by name.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 proc fail {message} {
   puts "stage: $message"
@@ -266,7 +270,7 @@ proc remove_buffer {inst} {
 
 # Endpoints behind a pin
 proc endpoints_of {pin} {
-  return [lmap end [all_fanout -from $pin -endpoints_only -flat] {get_full_name $end}]
+  return [lmap end [get_fanout -from $pin -endpoints_only -flat] {get_full_name $end}]
 }
 
 # One round of hold buffer removal. A buffer comes out where the worst hold
@@ -289,15 +293,13 @@ proc hold_round {round} {
     if {$spare < 0} {
       continue
     }
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
+    set in_net [[$inst findITerm A] getNet]
+    set driver [$in_net getFirstOutput]
+    if {$driver ne "NULL" && [llength [$in_net getITerms]] > 2} {
       set driver_slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
       if {$driver_slack < $::setup_guard} {
         continue
       }
-    }
-    if {[get_property $out slack_max] < $::setup_guard} {
-      continue
     }
     lappend candidates [list $name $spare $delay $slack]
   }
@@ -430,6 +432,123 @@ proc share_ties {} {
   return [list $removed $kept]
 }
 
+# Hold chains: buffers in a row, each the only load of the one before
+proc hold_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold\d+$} $name] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set driver [$in_net getFirstOutput]
+    if {$driver ne "NULL" && [llength [$in_net getITerms]] == 2
+        && [regexp {^hold\d+$} [[$driver getInst] getName]] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set chain [list $inst]
+    while {1} {
+      set out_net [[[lindex $chain end] findITerm Y] getNet]
+      set loads [lmap iterm [$out_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1 || [llength [$out_net getBTerms]] > 0} {
+        break
+      }
+      set next [[lindex $loads 0] getInst]
+      if {![regexp {^hold\d+$} [$next getName]] || ![regexp {^BUF} [[$next getMaster] getName]]} {
+        break
+      }
+      lappend chain $next
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# A chain becomes one delay cell, the shortest that keeps the hold margin
+# and the guard. The delay cell takes the master of one of the chain's
+# buffers, in place, where it fits in that buffer's width, and the other
+# buffers go. A chain that no delay cell serves stays as it is.
+proc rebuild_chain {chain} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set last [lindex $chain end]
+  set last_name [$last getName]
+  set first_name [[lindex $chain 0] getName]
+  set last_master [$last getMaster]
+  if {[llength $chain] > 1} {
+    set before [get_pins [[lindex $chain end-1] getName]/Y]
+    set prefix [expr {max([get_property $before arrival_max] - [get_property [get_pins $first_name/A] arrival_max],
+                          [get_property $before arrival_min] - [get_property [get_pins $first_name/A] arrival_min])}]
+  } else {
+    set prefix 0.0
+  }
+  set widest 0
+  foreach inst $chain {
+    set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
+  }
+  set chosen ""
+  foreach cell $::delay_cells {
+    set master [$db findMaster $cell]
+    if {[$master getWidth] > $widest} {
+      continue
+    }
+    $last swapMaster $master
+    set slack [expr {[get_property [get_pins $last_name/Y] slack_min] - $prefix}]
+    if {$slack >= $::hold_margin + $::hold_guard} {
+      set chosen $master
+      break
+    }
+  }
+  $last swapMaster $last_master
+  if {$chosen eq ""} {
+    return {}
+  }
+  if {[llength $chain] == 1 && [$chosen getWidth] >= [$last_master getWidth]} {
+    return {}
+  }
+
+  # the narrowest buffer of the chain that holds the delay cell keeps its place
+  set keeper ""
+  foreach inst $chain {
+    set width [[$inst getMaster] getWidth]
+    if {$width >= [$chosen getWidth] && ($keeper eq "" || $width < [[$keeper getMaster] getWidth])} {
+      set keeper $inst
+    }
+  }
+  set in_net [[[lindex $chain 0] findITerm A] getNet]
+  set out_net [[$last findITerm Y] getNet]
+  set removed {}
+  set nets {}
+  foreach inst $chain {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        $net setDoNotTouch 0
+        if {$net ne $in_net && $net ne $out_net} {
+          dict set nets $net 1
+        }
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+          $iterm disconnect
+        }
+      }
+    }
+  }
+  foreach inst $chain {
+    if {$inst ne $keeper} {
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [dict keys $nets] {
+    odb::dbNet_destroy $net
+  }
+  $keeper swapMaster $chosen
+  [$keeper findITerm A] connect $in_net
+  [$keeper findITerm Y] connect $out_net
+  return [list [$keeper getName] [$chosen getName] $removed [$in_net getName] [$out_net getName]]
+}
+
 # The same cell in RVT, where the kit has one
 proc rvt_master {name} {
   if {[regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base vt]} {
@@ -504,6 +623,32 @@ if {[runs holds]} {
   step_done holds $started
 }
 
+# delays: the remaining hold chains rebuilt with delay cells
+if {[runs delays]} {
+  set started [clock milliseconds]
+  set rows {}
+  set removed {}
+  set touched {}
+  set chains [hold_chains]
+  foreach chain $chains {
+    set result [rebuild_chain $chain]
+    if {$result eq ""} {
+      continue
+    }
+    lassign $result keeper master gone in_net out_net
+    lappend rows [join [list $keeper $master [llength $gone]] \t]
+    lappend removed {*}$gone
+    lappend touched $in_net $out_net
+  }
+  puts "stage: [llength $chains] hold chains, [llength $rows] rebuilt with delay cells, [llength $removed] buffers removed"
+  write_lines delay_cells.tsv $rows
+  append_lines removed_cells.txt $removed
+  append_lines touched_nets.txt $touched
+  write_slacks delayed_slacks.tsv
+  save_stage delayed
+  step_done delays $started
+}
+
 # ties: tie cells shared
 if {[runs ties]} {
   set started [clock milliseconds]
@@ -529,7 +674,7 @@ if {[runs power]} {
       lappend wrapper_registers [$inst getName]
     }
   }
-  foreach cell [get_cells [all_fanin -to [get_pins -quiet [lmap name $wrapper_registers {string cat $name /D}]] -flat -only_cells]] {
+  foreach cell [get_cells [get_fanin -to [get_pins -quiet [lmap name $wrapper_registers {string cat $name /D}]] -flat -only_cells]] {
     dict set wrapper_cells [get_full_name $cell] 1
   }
   puts "stage: [llength $wrapper_registers] wrapper registers, [dict size $wrapper_cells] cells in their fan-in kept"
@@ -689,7 +834,7 @@ if {[runs route]} {
 # finish: extraction and reports, fill, the netlist, and the change record
 if {[runs finish]} {
   set started [clock milliseconds]
-  extract_routed stage
+  extract_routed eco
   report_modes stage
   report_cells stage
   write_slacks end_slacks.tsv
@@ -709,6 +854,11 @@ if {[runs finish]} {
     dict set fanin $name 1
   }
   set removed [read_lines removed_cells.txt]
+  set delay_keepers [dict create]
+  foreach row [read_lines delay_cells.tsv] {
+    dict set delay_keepers [lindex [split $row \t] 0] 1
+  }
+  set delay_swapped {}
   set gone [dict create]
   foreach name $removed {
     dict set gone $name 1
@@ -740,6 +890,8 @@ if {[runs finish]} {
     if {$master ne $start_master} {
       if {[regsub {_ASAP7_75t_(L|R|SL)$} $master {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $start_master {}]} {
         lappend faster_or_slower $name
+      } elseif {[dict exists $delay_keepers $name] && [regexp {^HB} $master]} {
+        lappend delay_swapped $name
       } else {
         lappend resized $name
       }
@@ -776,6 +928,8 @@ if {[runs finish]} {
       "cells at the start" $start_count \
       "cells at the end" $end_count \
       "removed: hold buffers" [llength $hold_rows] \
+      "removed: buffers of delay chains" [expr {[llength $removed] - [llength $hold_rows] - [llength [read_lines tie_removed.txt]]}] \
+      "hold buffers made delay cells" [llength $delay_swapped] \
       "removed: tie cells" [llength [read_lines tie_removed.txt]] \
       "removed in all" [llength $removed] \
       "added: hold repair" [llength $added] \
@@ -795,14 +949,16 @@ if {[runs finish]} {
       puts $out [format "%-32s %7d" "hold buffers removed, round $round" $count]
     }
   }
+  set vt_lines [lrange [split [exec cat $layout_dir/stage.cells.rpt] \n] 0 4]
+  puts $out "end cells by Vt: [join $vt_lines {, }]"
   foreach name [concat [lrange $moved 0 19] [lrange $resized 0 19] [lrange $wrapper_changed 0 19]] {
     puts $out "changed: $name"
   }
   puts $out ""
   puts $out "Worst setup and hold of each scene, ps"
-  puts $out [format "%-14s %9s %9s %9s %9s %9s %9s %9s %9s" scene "setup" "" "" "" "hold" "" "" ""]
-  puts $out [format "%-14s %9s %9s %9s %9s %9s %9s %9s %9s" "" start removal power end start removal power end]
-  set tables [lmap name {start_slacks held_slacks power_after_slacks end_slacks} {read_table $name.tsv}]
+  puts $out [format "%-14s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s" scene "setup" "" "" "" "" "hold" "" "" "" ""]
+  puts $out [format "%-14s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s" "" start removal delay power end start removal delay power end]
+  set tables [lmap name {start_slacks held_slacks delayed_slacks power_after_slacks end_slacks} {read_table $name.tsv}]
   foreach scene [dict keys [lindex $tables 0]] {
     set setup {}
     set hold {}
@@ -810,7 +966,7 @@ if {[runs finish]} {
       lappend setup [lindex [dict get $table $scene] 0]
       lappend hold [lindex [dict get $table $scene] 1]
     }
-    puts $out [format "%-14s %9s %9s %9s %9s %9s %9s %9s %9s" $scene {*}$setup {*}$hold]
+    puts $out [format "%-14s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s" $scene {*}$setup {*}$hold]
   }
   puts $out ""
   puts $out "Step times, s"

@@ -47,8 +47,8 @@ $(STAGE_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.odb $(STAGE_LAYOUT)/stage.inputs
 $(STAGE_LAYOUT)/final.def $(STAGE_LAYOUT)/final.v $(STAGE_LAYOUT)/eco.spef: $(STAGE_LAYOUT)/final.odb ;
 
 # The 1.1 cells that the stage removed, as sign-off's frozen exceptions
-$(STAGE_LAYOUT)/frozen_except.toml: $(STAGE_LAYOUT)/final.odb eco/frozen_except.py
-	python3 eco/frozen_except.py $(STAGE_LAYOUT)/removed_cells.txt $@
+$(STAGE_LAYOUT)/frozen_except.toml: $(STAGE_LAYOUT)/final.odb eco2/frozen_except.py
+	python3 eco2/frozen_except.py $(STAGE_LAYOUT)/removed_cells.txt $@
 
 # The stage keeps every scan flop and chain.
 $(STAGE_LAYOUT)/scan_chains.txt: $(ECO_LAYOUT)/scan_chains.txt $(STAGE_LAYOUT)/final.odb

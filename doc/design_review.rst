@@ -265,3 +265,72 @@ the ECO reuses only 1.0 nets that ABC's SAT sweeping proves equal
        at FF, and passed all 24 runs on R25's layout, in R26's make
        signoff, and in R28's, R31's and R33's; ``crossings`` passed with
        the AO21 in R26, R31 and R33.
+
+Findings P1 to P5 concern the release 1.2 area and power recovery, a
+second scripted stage on the routed 1.1 database (``eco2/``,
+``runs/r37_recovery_stage.rst``). Its sign-off is R38
+(``runs/r38_signoff_recovery.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - A power change that only helps setup (a shorter delay cell, a
+       smaller gate) lightens its driver and speeds the hold paths of the
+       driver's other loads, so hold at FF falls under the margin in a mode
+       that the power step did not look at.
+     - The power step changes only the threshold voltage (LVT and SLVT to
+       RVT, same footprint and pins), only on cells whose every output has
+       150 ps of setup slack at SS, and puts back any changed cell on a
+       path under a mode's setup target or under 10 ps of hold, timed in
+       all six scenes. Hold buffers, delay cells, the wrappers' cells and
+       the clock network are left out. No cell is sized down.
+     - The stage's own timing after the power step (the change record
+       gives hold by scene before and after it, R37) and sign-off's slack
+       check in every mode and corner (R38).
+   * - P2
+     - medium
+     - A clock buffer moved to RVT makes one leaf cluster later, and every
+       path into it loses hold, while the measured skew improves.
+     - No clock cell is changed: the clock tree buffers, the SRAM clock
+       pin buffers, the clock gates and the OCC and clock mux cells keep
+       their 1.1 masters, and the change record lists them.
+     - The change record's list (R37); sign-off's slack and corners checks
+       and the own clock check at SS, TT and FF (R38).
+   * - P3
+     - medium
+     - A slack-driven change picks the first stage of a synchronizer,
+       which shortens the resolution time and no check sees it.
+     - Every register of the synchronizer, clock-gate, reset synchronizer
+       and OCC wrappers, and every cell in their fan-in, keeps its 1.1
+       master and place: no step removes, swaps or changes them.
+     - ``kept_masters.tsv`` of the stage's database, which the stage
+       compares with its start and fails on any change (R37).
+   * - P4
+     - medium
+     - The SLVT limit is a share of the cells, and the area steps remove
+       only non-SLVT cells.
+     - No change. The power step moves SLVT cells to RVT, so the share
+       falls.
+     - The own SLVT check on the 1.2 layout (R38).
+   * - P5
+     - medium
+     - With the stage's settings in ``eco/`` or the shared settings, a
+       clean build makes the 1.1 ECO with them, and the 1.1 configuration
+       no longer reproduces 1.1.
+     - The stage has its own folder (``eco2/``: script, make include and
+       the generator of its frozen exceptions) and copies the 1.1
+       constraints into its own build folder. Its only delay-cell setting
+       is inside its script; the platform's do-not-use list is unchanged
+       for every tool. The shift-mode D-check patch that was tried lived in
+       ``eco2/`` and is not used (R37).
+     - The lock check (R38), and the 1.1 configuration on the 1.1 layout
+       that the 1.2 build makes, which was not run in this release (see
+       R38).

@@ -1,7 +1,6 @@
 # Release 1.2: area and power recovery on the routed 1.1 database. Make
-# builds the 1.1 ECO first if it has to, copies its constraints with the
-# shift patch of this folder added, and runs eco2/stage.tcl on the 1.1
-# database.
+# builds the 1.1 ECO first if it has to, copies its constraints, and runs
+# eco2/stage.tcl on the 1.1 database.
 
 STAGE_DIR := $(BUILD)/eco2
 STAGE_LAYOUT := $(STAGE_DIR)/layout
@@ -16,14 +15,15 @@ STAGE_HANDOFF := $(STAGE_DIR)/handoff
 eco2: $(STAGE_LAYOUT)/final.gds $(STAGE_LAYOUT)/scan_chains.txt $(STAGE_LAYOUT)/frozen_except.toml
 eco2-constraints: $(STAGE_SDC_DIR)/copied
 
-# The 1.1 constraints, and the shift mode's D checks dropped in the copy
+# The 1.1 constraints, copied unchanged: the shift mode's D-check exemption
+# was tried and left out, because sign-off then finds 1,336 clocked ports
+# without a hold check (R37).
 $(STAGE_SDC_DIR)/inputs.md5: FORCE eco-src
-	$(call stamp,$(wildcard $(ECO_SDC_DIR)/*.sdc) eco2/shift_scan_d.sdc,)
+	$(call stamp,$(wildcard $(ECO_SDC_DIR)/*.sdc),)
 
 $(STAGE_SDC_DIR)/copied: $(STAGE_SDC_DIR)/inputs.md5
 	rm -f $(STAGE_SDC_DIR)/*.sdc $@
 	cp $(ECO_SDC_DIR)/*.sdc $(STAGE_SDC_DIR)/
-	cat eco2/shift_scan_d.sdc >> $(STAGE_SDC_DIR)/shift.sdc
 	touch $@
 
 STAGE_SDC = SDC_FUNC=$(STAGE_SDC_DIR)/func.sdc SDC_SHIFT=$(STAGE_SDC_DIR)/shift.sdc SDC_CAPTURE=$(STAGE_SDC_DIR)/capture.sdc

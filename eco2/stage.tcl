@@ -21,8 +21,8 @@ set power_setup_slack 150.0
 # setup targets of each mode: 1.1's worst slack at SS
 array set setup_target {func 58.8 shift 337.4 capture 69.7}
 # tie sharing: loads of one tie cell, and their distance from it in um
-set tie_fanout 16
-set tie_distance 20.0
+set tie_fanout 24
+set tie_distance 30.0
 # delay cells for hold chains, shortest delay first. The platform bars them
 # from every tool with the other low-drive cells, and the list stays so: only
 # the delay step of this stage places them, by name.
@@ -283,7 +283,8 @@ proc hold_round {round} {
   set candidates {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^hold\d+$} $name] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {![regexp {^hold\d+$} $name] || ![regexp {^BUF} [[$inst getMaster] getName]]
+        || [dict exists $::wrapper_cells $name]} {
       continue
     }
     set out [get_pins $name/Y]
@@ -359,7 +360,16 @@ proc share_ties {} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] == 0 || [is_kept_master [$inst getName]]
+    set at_macro 0
+    foreach iterm $loads {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set at_macro 1
+      }
+    }
+    # A tie cell at SRAM pins keeps them alone: shared, its net runs along
+    # the macro's pin edge on M4 and breaks the spacing rules there.
+    if {$at_macro || [llength $loads] == 0 || [is_kept_master [$inst getName]]
+        || [dict exists $::wrapper_cells [$inst getName]]
         || [llength [lsearch -all -regexp [lmap iterm $loads {[$iterm getInst] getName}] $::wrapper_pattern]] > 0} {
       continue
     }
@@ -432,6 +442,24 @@ proc share_ties {} {
   return [list $removed $kept]
 }
 
+# The wrappers' registers and every cell in their fan-in, which no step
+# changes or removes
+proc write_wrapper_cells {} {
+  set wrapper_cells [dict create]
+  set wrapper_registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $::wrapper_pattern [$inst getName]] && [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+      lappend wrapper_registers [$inst getName]
+    }
+  }
+  foreach cell [get_cells [get_fanin -to [get_pins -quiet [lmap name $wrapper_registers {string cat $name /D}]] -flat -only_cells]] {
+    dict set wrapper_cells [get_full_name $cell] 1
+  }
+  puts "stage: [llength $wrapper_registers] wrapper registers, [dict size $wrapper_cells] cells in their fan-in kept"
+  write_lines wrapper_fanin.txt [lsort [dict keys $wrapper_cells]]
+  set ::wrapper_cells $wrapper_cells
+}
+
 # Hold chains: buffers in a row, each the only load of the one before
 proc hold_chains {} {
   set block [ord::get_db_block]
@@ -460,93 +488,127 @@ proc hold_chains {} {
       }
       lappend chain $next
     }
-    lappend chains $chain
+    if {[llength [lmap inst $chain {expr {[dict exists $::wrapper_cells [$inst getName]] ? 1 : [continue]}}]] == 0} {
+      lappend chains $chain
+    }
   }
   return $chains
 }
 
-# A chain becomes one delay cell, the shortest that keeps the hold margin
-# and the guard. The delay cell takes the master of one of the chain's
-# buffers, in place, where it fits in that buffer's width, and the other
-# buffers go. A chain that no delay cell serves stays as it is.
-proc rebuild_chain {chain} {
-  set block [ord::get_db_block]
+# A chain becomes fewer cells: its last buffers, in place, take the longest
+# delay cell that fits each one's width, and the buffers before them go,
+# with as few kept as still hold the margin and the guard. A chain that no
+# such arrangement serves stays as it is.
+proc delay_cell_for {inst} {
   set db [ord::get_db]
-  set last [lindex $chain end]
-  set last_name [$last getName]
-  set first_name [[lindex $chain 0] getName]
-  set last_master [$last getMaster]
-  if {[llength $chain] > 1} {
-    set before [get_pins [[lindex $chain end-1] getName]/Y]
-    set prefix [expr {max([get_property $before arrival_max] - [get_property [get_pins $first_name/A] arrival_max],
-                          [get_property $before arrival_min] - [get_property [get_pins $first_name/A] arrival_min])}]
-  } else {
-    set prefix 0.0
-  }
-  set widest 0
-  foreach inst $chain {
-    set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
-  }
-  set chosen ""
+  set best ""
   foreach cell $::delay_cells {
     set master [$db findMaster $cell]
-    if {[$master getWidth] > $widest} {
+    if {[$master getWidth] <= [[$inst getMaster] getWidth]} {
+      set best $master
+    }
+  }
+  return $best
+}
+
+proc chain_slack {chain kept} {
+  set first_name [[lindex $chain 0] getName]
+  set prefix 0.0
+  if {$kept < [llength $chain]} {
+    set before [get_pins [[lindex $chain end-$kept] getName]/Y]
+    set prefix [expr {max([get_property $before arrival_max] - [get_property [get_pins $first_name/A] arrival_max],
+                          [get_property $before arrival_min] - [get_property [get_pins $first_name/A] arrival_min])}]
+  }
+  return [expr {[get_property [get_pins [[lindex $chain end] getName]/Y] slack_min] - $prefix}]
+}
+
+# Setup slack at the chain's end with the delay cells in, and the buffers
+# ahead of them still there, which only lowers it. Delay cells are slow at
+# SS, and a hold chain can sit on a path that binds setup in func.
+proc chain_setup {chain} {
+  return [get_property [get_pins [[lindex $chain end] getName]/Y] slack_max]
+}
+
+proc rebuild_chain {chain} {
+  set db [ord::get_db]
+  set count [llength $chain]
+  set last [lindex $chain end]
+  set masters [lmap inst $chain {$inst getMaster}]
+  set limit [expr {$::hold_margin + $::hold_guard}]
+  set chosen 0
+  for {set kept 1} {$kept <= $count} {incr kept} {
+    set keepers [lrange $chain end-[expr {$kept - 1}] end]
+    if {"" in [lmap inst $keepers {delay_cell_for $inst}]} {
       continue
     }
-    $last swapMaster $master
-    set slack [expr {[get_property [get_pins $last_name/Y] slack_min] - $prefix}]
-    if {$slack >= $::hold_margin + $::hold_guard} {
-      set chosen $master
+    foreach inst $keepers {
+      $inst swapMaster [delay_cell_for $inst]
+    }
+    if {[chain_slack $chain $kept] >= $limit && [chain_setup $chain] >= $::setup_guard} {
+      set chosen $kept
       break
     }
+    foreach inst $chain master $masters {
+      $inst swapMaster $master
+    }
   }
-  $last swapMaster $last_master
-  if {$chosen eq ""} {
-    return {}
-  }
-  if {[llength $chain] == 1 && [$chosen getWidth] >= [$last_master getWidth]} {
+  if {$chosen == 0} {
     return {}
   }
 
-  # the narrowest buffer of the chain that holds the delay cell keeps its place
-  set keeper ""
-  foreach inst $chain {
-    set width [[$inst getMaster] getWidth]
-    if {$width >= [$chosen getWidth] && ($keeper eq "" || $width < [[$keeper getMaster] getWidth])} {
-      set keeper $inst
+  # the last cell takes the shortest delay cell that still serves
+  foreach cell $::delay_cells {
+    set master [$db findMaster $cell]
+    if {[$master getWidth] > [[lindex $masters end] getWidth]} {
+      continue
+    }
+    $last swapMaster $master
+    if {[chain_slack $chain $chosen] >= $limit && [chain_setup $chain] >= $::setup_guard} {
+      break
     }
   }
+  if {[chain_slack $chain $chosen] < $limit || [chain_setup $chain] < $::setup_guard
+      || ($chosen == $count && [[$last getMaster] getWidth] >= [[lindex $masters end] getWidth])} {
+    foreach inst $chain master $masters {
+      $inst swapMaster $master
+    }
+    return {}
+  }
+
+  # the buffers ahead of the kept ones go
+  set keepers [lrange $chain end-[expr {$chosen - 1}] end]
+  set gone [lrange $chain 0 end-$chosen]
   set in_net [[[lindex $chain 0] findITerm A] getNet]
-  set out_net [[$last findITerm Y] getNet]
+  set touched [list [$in_net getName]]
   set removed {}
-  set nets {}
-  foreach inst $chain {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        $net setDoNotTouch 0
-        if {$net ne $in_net && $net ne $out_net} {
-          dict set nets $net 1
-        }
-        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+  if {[llength $gone] > 0} {
+    set head [lindex $keepers 0]
+    set dead [lmap inst $gone {[$inst findITerm Y] getNet}]
+    $in_net setDoNotTouch 0
+    foreach inst $gone {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
           $iterm disconnect
         }
       }
-    }
-  }
-  foreach inst $chain {
-    if {$inst ne $keeper} {
       lappend removed [$inst getName]
       odb::dbInst_destroy $inst
     }
+    [$head findITerm A] disconnect
+    foreach net $dead {
+      odb::dbNet_destroy $net
+    }
+    [$head findITerm A] connect $in_net
   }
-  foreach net [dict keys $nets] {
-    odb::dbNet_destroy $net
+  foreach inst $keepers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched [$net getName]
+      }
+    }
   }
-  $keeper swapMaster $chosen
-  [$keeper findITerm A] connect $in_net
-  [$keeper findITerm Y] connect $out_net
-  return [list [$keeper getName] [$chosen getName] $removed [$in_net getName] [$out_net getName]]
+  return [list [lmap inst $keepers {$inst getName}] [lmap inst $keepers {[$inst getMaster] getName}] $removed $touched]
 }
 
 # The same cell in RVT, where the kit has one
@@ -588,11 +650,19 @@ if {$resume eq ""} {
   read_parasitics $start_spef
 }
 
+set wrapper_cells [dict create]
+if {$resume ne "" && [file exists [state_file wrapper_fanin.txt]]} {
+  foreach name [read_lines wrapper_fanin.txt] {
+    dict set wrapper_cells $name 1
+  }
+}
+
 # open: fill out, the start's cells and timing written down
 if {[runs open]} {
   set started [clock milliseconds]
   remove_fillers
   write_lines start_cells.tsv [cell_table]
+  write_wrapper_cells
   write_slacks start_slacks.tsv
   report_modes stage_start
   report_cells stage_start
@@ -635,10 +705,12 @@ if {[runs delays]} {
     if {$result eq ""} {
       continue
     }
-    lassign $result keeper master gone in_net out_net
-    lappend rows [join [list $keeper $master [llength $gone]] \t]
+    lassign $result keepers masters gone nets
+    foreach keeper $keepers master $masters {
+      lappend rows [join [list $keeper $master [llength $gone]] \t]
+    }
     lappend removed {*}$gone
-    lappend touched $in_net $out_net
+    lappend touched {*}$nets
   }
   puts "stage: [llength $chains] hold chains, [llength $rows] rebuilt with delay cells, [llength $removed] buffers removed"
   write_lines delay_cells.tsv $rows
@@ -668,17 +740,9 @@ if {[runs power]} {
   set started [clock milliseconds]
   write_slacks power_before_slacks.tsv
   set wrapper_cells [dict create]
-  set wrapper_registers {}
-  foreach inst [$block getInsts] {
-    if {[regexp $wrapper_pattern [$inst getName]] && [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
-      lappend wrapper_registers [$inst getName]
-    }
+  foreach name [read_lines wrapper_fanin.txt] {
+    dict set wrapper_cells $name 1
   }
-  foreach cell [get_cells [get_fanin -to [get_pins -quiet [lmap name $wrapper_registers {string cat $name /D}]] -flat -only_cells]] {
-    dict set wrapper_cells [get_full_name $cell] 1
-  }
-  puts "stage: [llength $wrapper_registers] wrapper registers, [dict size $wrapper_cells] cells in their fan-in kept"
-  write_lines wrapper_fanin.txt [lsort [dict keys $wrapper_cells]]
   set swapped {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

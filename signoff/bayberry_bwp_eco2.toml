@@ -20,7 +20,7 @@ sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc", "eco2/shift_scan_d.sdc"]
+sdc = ["constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"

@@ -10,19 +10,25 @@ test and time the block. Ports and registers are described in BAYBERRY-BWP
 interface, and the sizes behind the floorplan in BAYBERRY-BWP specification
 (Floorplan).
 
-The block delivered is release 1.1, the functional ECO on the routed 1.0
-layout. Figures marked R33 come from the whole sign-off of the ECO's
-layout, and figures marked "hand-off" from ``make eco-handoff`` and ``make
-eco-accept`` on it, which time the block with the parasitics that the
-layout flow extracts rather than with sign-off's own extraction. Figures
-marked R16 (release 1.0, the R15 layout) are kept where no 1.1 figure was
-taken; the ECO moved no cell and no pin of 1.0.
+The block delivered is release 1.2, the area and power recovery on the
+routed 1.1 layout. Its outline, pins, pin order, macros and the place of
+every 1.1 cell are 1.1's, and so is its function. For the chip, 1.2 changes
+the cells inside the block (hold buffers removed or rebuilt as HB delay
+cells, tie cells shared, cells moved from LVT and SLVT to RVT) and so the
+timing views, the netlist, the SPEF and the GDS. The constraints of every
+mode, the shift constraints included, are 1.1's: a shift-mode exemption of
+the scan flops' D hold check was tried and left out (R37). The committed
+views in ``handoff/`` are 1.2's, built by ``make eco2-handoff-views`` from
+``build/eco2/layout``. Figures marked R38 come from the whole sign-off of
+the 1.2 layout; figures marked R33 are release 1.1's and are kept where no
+1.2 figure was taken. Figures marked R16 are release 1.0's.
 
 Views
 -----
 
-``make eco-handoff`` builds the views from the ECO's routed layout in
-``build/eco/layout`` into ``build/eco/handoff`` (``make handoff`` does the
+``make eco2-handoff`` builds the views from the 1.2 layout in
+``build/eco2/layout`` into ``build/eco2/handoff``, and ``make eco-handoff``
+from the 1.1 layout in ``build/eco/layout`` into ``build/eco/handoff`` (``make handoff`` does the
 same for the 1.0 layout in ``build/layout``). Every timing session in it
 loads one corner only. A rebuild from the same layout gave the same files
 byte for byte on the R12 and R15 layouts, and the small text views of the

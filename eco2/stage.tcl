@@ -26,6 +26,7 @@ set tie_distance 30.0
 # delay cells for hold chains, shortest delay first. The platform bars them
 # from every tool with the other low-drive cells, and the list stays so: only
 # the delay step of this stage places them, by name.
+set delay_slew_guard 200.0
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 proc fail {message} {
@@ -529,6 +530,30 @@ proc chain_setup {chain} {
   return [get_property [get_pins [[lindex $chain end] getName]/Y] slack_max]
 }
 
+# The delay cells drive weakly: each kept cell's output slew must stay
+# under the guard, below the constraints' 320 ps limit at SS, and its load
+# under the cell's own capacitance limit (R38 found 15 pins over the slew
+# limit and one over the capacitance limit without this).
+proc chain_drive_ok {keepers} {
+  foreach inst $keepers {
+    set pin [get_pins [$inst getName]/Y]
+    if {[get_property $pin slew_max] > $::delay_slew_guard} {
+      return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    set load 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr load
+      }
+    }
+    if {$load > 1 || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc rebuild_chain {chain} {
   set db [ord::get_db]
   set count [llength $chain]
@@ -544,7 +569,7 @@ proc rebuild_chain {chain} {
     foreach inst $keepers {
       $inst swapMaster [delay_cell_for $inst]
     }
-    if {[chain_slack $chain $kept] >= $limit && [chain_setup $chain] >= $::setup_guard} {
+    if {[chain_slack $chain $kept] >= $limit && [chain_setup $chain] >= $::setup_guard && [chain_drive_ok $keepers]} {
       set chosen $kept
       break
     }
@@ -563,11 +588,13 @@ proc rebuild_chain {chain} {
       continue
     }
     $last swapMaster $master
-    if {[chain_slack $chain $chosen] >= $limit && [chain_setup $chain] >= $::setup_guard} {
+    if {[chain_slack $chain $chosen] >= $limit && [chain_setup $chain] >= $::setup_guard
+        && [chain_drive_ok [lrange $chain end-[expr {$chosen - 1}] end]]} {
       break
     }
   }
   if {[chain_slack $chain $chosen] < $limit || [chain_setup $chain] < $::setup_guard
+      || ![chain_drive_ok [lrange $chain end-[expr {$chosen - 1}] end]]
       || ($chosen == $count && [[$last getMaster] getWidth] >= [[lindex $masters end] getWidth])} {
     foreach inst $chain master $masters {
       $inst swapMaster $master

@@ -1,4 +1,4 @@
-# Written by eco2/frozen_except.py from the stage's list of removed 1.1 cells (1564).
+# Written by eco2/frozen_except.py from the stage's list of removed 1.1 cells (1311).
 [frozen]
 reason = "hold buffers whose endpoints keep the hold margin without them, buffers of hold chains that one delay cell replaces, and tie cells whose pins a nearby tie cell of the same kind takes over; no other 1.1 cell is removed or moved"
 except = [
@@ -6,28 +6,21 @@ except = [
   "_121999__9871",
   "_122006__9872",
   "_122010__9875",
-  "hold12538",
-  "hold12540",
   "hold12543",
   "hold12544",
   "hold12548",
-  "hold12550",
   "hold12561",
   "hold12570",
   "hold12576",
   "hold12578",
-  "hold12579",
   "hold12584",
   "hold12588",
   "hold12618",
   "hold12620",
   "hold12628",
-  "hold12661",
   "hold12673",
   "hold12685",
   "hold12689",
-  "hold12691",
-  "hold12695",
   "hold12696",
   "hold12777",
   "hold12778",
@@ -43,7 +36,6 @@ except = [
   "hold12801",
   "hold12804",
   "hold12805",
-  "hold12807",
   "hold12808",
   "hold12809",
   "hold12810",
@@ -51,40 +43,25 @@ except = [
   "hold12813",
   "hold12814",
   "hold12815",
-  "hold12817",
   "hold12819",
-  "hold12821",
   "hold12823",
-  "hold12826",
-  "hold12828",
   "hold12830",
   "hold12832",
   "hold12836",
   "hold12837",
-  "hold12838",
   "hold12841",
   "hold12843",
-  "hold12845",
-  "hold12848",
-  "hold12851",
   "hold12854",
-  "hold12856",
-  "hold12858",
   "hold12860",
-  "hold12867",
-  "hold12869",
   "hold12872",
   "hold12873",
   "hold12874",
   "hold12878",
-  "hold12884",
   "hold12887",
   "hold12891",
   "hold12892",
   "hold12893",
   "hold12903",
-  "hold12904",
-  "hold12910",
   "hold12913",
   "hold12915",
   "hold12918",
@@ -95,46 +72,27 @@ except = [
   "hold12963",
   "hold12972",
   "hold12982",
-  "hold12988",
   "hold12989",
   "hold12990",
   "hold12991",
-  "hold12993",
   "hold12994",
   "hold12995",
-  "hold12998",
   "hold12999",
   "hold13000",
-  "hold13003",
   "hold13004",
   "hold13006",
-  "hold13008",
-  "hold13010",
   "hold13011",
   "hold13012",
-  "hold13015",
   "hold13016",
-  "hold13018",
-  "hold13020",
-  "hold13022",
-  "hold13024",
-  "hold13026",
   "hold13027",
   "hold13030",
   "hold13035",
   "hold13039",
-  "hold13043",
-  "hold13045",
-  "hold13054",
-  "hold13056",
   "hold13058",
-  "hold13060",
-  "hold13062",
   "hold13065",
   "hold13066",
   "hold13070",
   "hold13072",
-  "hold13074",
   "hold13076",
   "hold13080",
   "hold13082",
@@ -143,55 +101,28 @@ except = [
   "hold13092",
   "hold13094",
   "hold13100",
-  "hold13102",
   "hold13104",
-  "hold13106",
-  "hold13117",
   "hold13119",
-  "hold13123",
   "hold13124",
-  "hold13125",
-  "hold13129",
-  "hold13131",
   "hold13133",
-  "hold13135",
-  "hold13140",
-  "hold13141",
   "hold13143",
-  "hold13145",
-  "hold13148",
-  "hold13151",
-  "hold13152",
-  "hold13155",
-  "hold13158",
-  "hold13160",
   "hold13167",
-  "hold13171",
-  "hold13175",
-  "hold13190",
   "hold13220",
-  "hold13221",
   "hold13227",
   "hold13228",
-  "hold13233",
-  "hold13237",
   "hold13239",
   "hold13240",
-  "hold13242",
   "hold13243",
   "hold13244",
   "hold13245",
-  "hold13247",
   "hold13248",
   "hold13249",
   "hold13250",
-  "hold13252",
   "hold13253",
   "hold13254",
   "hold13257",
   "hold13259",
   "hold13260",
-  "hold13263",
   "hold13265",
   "hold13266",
   "hold13269",
@@ -202,7 +133,6 @@ except = [
   "hold13283",
   "hold13284",
   "hold13286",
-  "hold13287",
   "hold13289",
   "hold13290",
   "hold13292",
@@ -225,7 +155,6 @@ except = [
   "hold13325",
   "hold13326",
   "hold13328",
-  "hold13329",
   "hold13331",
   "hold13334",
   "hold13335",
@@ -247,7 +176,6 @@ except = [
   "hold13374",
   "hold13377",
   "hold13379",
-  "hold13380",
   "hold13382",
   "hold13383",
   "hold13386",
@@ -256,7 +184,6 @@ except = [
   "hold13392",
   "hold13394",
   "hold13395",
-  "hold13398",
   "hold13400",
   "hold13401",
   "hold13404",
@@ -265,20 +192,16 @@ except = [
   "hold13410",
   "hold13412",
   "hold13413",
-  "hold13416",
   "hold13418",
   "hold13419",
   "hold13421",
-  "hold13422",
   "hold13424",
   "hold13425",
   "hold13427",
   "hold13428",
-  "hold13431",
   "hold13432",
   "hold13434",
   "hold13437",
-  "hold13440",
   "hold13441",
   "hold13443",
   "hold13446",
@@ -288,9 +211,7 @@ except = [
   "hold13460",
   "hold13461",
   "hold13463",
-  "hold13464",
   "hold13469",
-  "hold13470",
   "hold13473",
   "hold13478",
   "hold13479",
@@ -305,22 +226,18 @@ except = [
   "hold13503",
   "hold13505",
   "hold13506",
-  "hold13509",
   "hold13512",
   "hold13515",
   "hold13518",
-  "hold13521",
   "hold13523",
   "hold13524",
   "hold13527",
-  "hold13530",
   "hold13532",
   "hold13533",
   "hold13536",
   "hold13539",
   "hold13542",
   "hold13544",
-  "hold13548",
   "hold13550",
   "hold13557",
   "hold13560",
@@ -339,7 +256,6 @@ except = [
   "hold13598",
   "hold13602",
   "hold13604",
-  "hold13605",
   "hold13609",
   "hold13611",
   "hold13614",
@@ -359,7 +275,6 @@ except = [
   "hold13654",
   "hold13656",
   "hold13661",
-  "hold13665",
   "hold13667",
   "hold13669",
   "hold13671",
@@ -372,7 +287,6 @@ except = [
   "hold13704",
   "hold13707",
   "hold13710",
-  "hold13713",
   "hold13715",
   "hold13720",
   "hold13725",
@@ -389,169 +303,33 @@ except = [
   "hold13860",
   "hold13862",
   "hold13864",
-  "hold13870",
   "hold13871",
   "hold13873",
   "hold13875",
-  "hold13901",
-  "hold13903",
-  "hold13909",
   "hold13912",
   "hold13913",
-  "hold13914",
   "hold13916",
   "hold13923",
   "hold13924",
-  "hold13926",
   "hold13931",
   "hold13932",
   "hold13934",
-  "hold13936",
-  "hold13938",
-  "hold13942",
   "hold13945",
-  "hold13946",
   "hold13948",
   "hold13953",
-  "hold13954",
   "hold13956",
   "hold13959",
   "hold13960",
   "hold13962",
   "hold13965",
-  "hold13966",
-  "hold13968",
   "hold13973",
   "hold13975",
-  "hold13978",
   "hold13982",
-  "hold13984",
-  "hold13989",
   "hold13994",
-  "hold13996",
-  "hold13999",
   "hold14002",
-  "hold14003",
-  "hold14006",
-  "hold14007",
-  "hold14009",
-  "hold14010",
-  "hold14011",
-  "hold14012",
-  "hold14013",
-  "hold14014",
-  "hold14015",
-  "hold14018",
-  "hold14019",
-  "hold14020",
-  "hold14021",
-  "hold14022",
-  "hold14023",
-  "hold14026",
-  "hold14030",
-  "hold14033",
-  "hold14034",
-  "hold14035",
-  "hold14039",
-  "hold14041",
-  "hold14048",
-  "hold14050",
-  "hold14051",
-  "hold14052",
-  "hold14053",
-  "hold14055",
-  "hold14056",
-  "hold14059",
-  "hold14061",
-  "hold14062",
-  "hold14063",
-  "hold14066",
-  "hold14067",
   "hold14068",
-  "hold14069",
-  "hold14070",
-  "hold14078",
   "hold14079",
-  "hold14080",
-  "hold14082",
-  "hold14083",
-  "hold14089",
   "hold14090",
-  "hold14091",
-  "hold14094",
-  "hold14097",
-  "hold14100",
-  "hold14101",
-  "hold14103",
-  "hold14104",
-  "hold14109",
-  "hold14110",
-  "hold14112",
-  "hold14114",
-  "hold14116",
-  "hold14120",
-  "hold14121",
-  "hold14122",
-  "hold14123",
-  "hold14124",
-  "hold14125",
-  "hold14126",
-  "hold14127",
-  "hold14129",
-  "hold14130",
-  "hold14132",
-  "hold14133",
-  "hold14137",
-  "hold14139",
-  "hold14141",
-  "hold14142",
-  "hold14143",
-  "hold14144",
-  "hold14146",
-  "hold14148",
-  "hold14150",
-  "hold14151",
-  "hold14152",
-  "hold14154",
-  "hold14155",
-  "hold14157",
-  "hold14158",
-  "hold14159",
-  "hold14160",
-  "hold14161",
-  "hold14162",
-  "hold14164",
-  "hold14166",
-  "hold14167",
-  "hold14170",
-  "hold14174",
-  "hold14175",
-  "hold14177",
-  "hold14178",
-  "hold14179",
-  "hold14180",
-  "hold14181",
-  "hold14182",
-  "hold14183",
-  "hold14184",
-  "hold14189",
-  "hold14191",
-  "hold14192",
-  "hold14194",
-  "hold14196",
-  "hold14199",
-  "hold14200",
-  "hold14201",
-  "hold14204",
-  "hold14208",
-  "hold14215",
-  "hold14216",
-  "hold14218",
-  "hold14219",
-  "hold14220",
-  "hold14231",
-  "hold14233",
-  "hold14245",
   "hold14284",
   "hold14287",
   "hold14298",
@@ -559,15 +337,6 @@ except = [
   "hold14301",
   "hold14304",
   "hold14307",
-  "hold14316",
-  "hold14321",
-  "hold14323",
-  "hold14326",
-  "hold14333",
-  "hold14341",
-  "hold14353",
-  "hold14354",
-  "hold14356",
   "hold14357",
   "hold14358",
   "hold14359",
@@ -1210,10 +979,6 @@ except = [
   "hold17398",
   "hold17399",
   "hold17407",
-  "hold17410",
-  "hold17416",
-  "hold17417",
-  "hold17418",
   "hold17444",
   "hold17445",
   "hold17447",
@@ -1234,23 +999,6 @@ except = [
   "hold17468",
   "hold17469",
   "hold17470",
-  "hold17473",
-  "hold17474",
-  "hold17475",
-  "hold17476",
-  "hold17477",
-  "hold17478",
-  "hold17479",
-  "hold17480",
-  "hold17481",
-  "hold17482",
-  "hold17483",
-  "hold17484",
-  "hold17486",
-  "hold17487",
-  "hold17488",
-  "hold17491",
-  "hold17568",
   "hold17586",
   "hold18128",
   "hold18129",
@@ -1409,7 +1157,6 @@ except = [
   "hold20902",
   "hold20908",
   "hold20910",
-  "hold21103",
   "hold21245",
   "hold21257",
   "u_resp.credit_return[10]$_DFF_P__9845",

@@ -47,7 +47,8 @@ R34  88f7e57  release         +58.8   -        +9.2     -         0        89,23
 R35  88f7e57  sign-off        +58.8   -        +9.3     -         0        -       -       1.0 configuration, 1.0 layout
 R36  1c7a7ef  base            -       -        -        -         -        89,232  12,391  1.2 base on the 1.1 layout
 R37  b2c8ec3  recovery GDS    +53.9   0        +9.7     -         0        87,773  12,219  1.2 stage, run 7 of 7
-R38  b2c8ec3  sign-off        -       -        -        -         -        -       -       whole sign-off of 1.2
+R38  b2c8ec3  sign-off        +60.0   -        +9.1     -         0        87,773  12,219  whole sign-off of 1.2, FAIL
+R39  263e438  sign-off        +59.5   -        +9.3     -         0        88,009  12,252  dev build, FAIL
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;

@@ -31,3 +31,19 @@ bayberry_bwp_eco1,setup_slack_ns,0.058783
 bayberry_bwp_eco1,synth_cells,70095
 bayberry_bwp_eco1,timed_endpoints,70504
 bayberry_bwp_eco1,wire_length_um,972924
+bayberry_bwp_eco2,bench_req_gbps,57.601
+bayberry_bwp_eco2,bench_rsp_gbps,57.606
+bayberry_bwp_eco2,bench_snoop_ns,6.22
+bayberry_bwp_eco2,cell_area_um2,12252.1
+bayberry_bwp_eco2,core_area_um2,32501
+bayberry_bwp_eco2,die_area_um2,33405.6
+bayberry_bwp_eco2,excepted_endpoints,778
+bayberry_bwp_eco2,exceptions,20
+bayberry_bwp_eco2,hold_slack_ns,0.009335
+bayberry_bwp_eco2,max_delays_ns,1
+bayberry_bwp_eco2,period_ns,1.111
+bayberry_bwp_eco2,power_mw,100.621
+bayberry_bwp_eco2,setup_slack_ns,0.059539
+bayberry_bwp_eco2,synth_cells,70095
+bayberry_bwp_eco2,timed_endpoints,70504
+bayberry_bwp_eco2,wire_length_um,971838

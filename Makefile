@@ -18,8 +18,6 @@ include tools/tools.mk
 # The pictures' stamps are made by a pattern rule; make must keep them.
 .PRECIOUS: $(LAYOUT_DIR)/%.png.inputs
 -include model/murphi/model.mk
--include eco/eco.mk
--include eco2/stage.mk
 
 # Sources, as design.json lists them
 design_field = $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) $(1) $(2))
@@ -73,7 +71,7 @@ define stamp
 	else mv $@.new $@; fi
 endef
 
-.PHONY: doc-pictures all synth equivalence equivalence-placed views bench sim model early early-synth signoff signoff-1.0 ci ci-signoff
+.PHONY: doc-pictures all synth equivalence equivalence-placed views bench sim model early early-synth signoff ci ci-signoff
 .PHONY: clean-synth
 .PHONY: FORCE
 FORCE:
@@ -169,22 +167,15 @@ early: $(PLACED_DEF) views
 early-synth: $(SYNTH_NETLIST) views
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early_synth -j $(TOOL_THREADS)
 
-# The whole sign-off of release 1.2 (the recovery stage's layout), then the
-# project's own checks of what it does not measure; the checks run even when
-# the command fails, and either failure fails the target. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv. The hand-off views come first, since sign-off
-# compares the committed ones with them.
-signoff: eco2 views eco2-handoff
-	status=0; \
-	signoff run $(STAGE_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) -k eco2-checks eco2-accept || status=1; \
-	exit $$status
-
-# Release 1.0 on its own layout, which stays the ECO's start
-signoff-1.0: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
+# The whole sign-off: the layout from the RTL, the hand-off views (sign-off
+# compares the committed ones with them), the command, then the project's own
+# checks of what it does not measure. The checks run even when the command
+# fails, and either failure fails the target. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) -k checks layout-check strip-check || status=1; \
+	$(MAKE) -k release-checks accept || status=1; \
 	exit $$status
 
 # Pictures for the documents, scaled down from the layout's own
@@ -196,10 +187,10 @@ doc/layout.png: $(LAYOUT_DIR)/final.png
 doc/layout_placed.png: $(LAYOUT_DIR)/place.png
 	convert $< -resize 900x -colors 256 $@
 
-# Continuous integration: the lock, and the design, bench, coverage and mutants of release 1.2 (the
-# patched RTL and bench of 1.1); the 1.0 flow through placement, its equivalence and early checks
-ci-signoff: views eco-src
-	signoff run $(STAGE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(TOOL_THREADS)
+# Continuous integration: the lock, and the design, bench, coverage and mutants; the flow through
+# placement, its equivalence and early checks
+ci-signoff: views
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(TOOL_THREADS)
 
 ci: ci-signoff equivalence-placed early layout-check
 

@@ -178,6 +178,64 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views handoff
 	$(MAKE) -k release-checks accept || status=1; \
 	exit $$status
 
+# The project's own checks of the routed layout, with sign-off's parasitics of
+# each corner once there are some: the OCC, reset, scan, clock and Vt checks,
+# test entry and exit on the RTL and the routed netlist, the paths of the
+# mode synchronizers, scan shift with routed delays, the mode synchronizers'
+# structure and the floorplan.
+SIGNOFF_PARASITICS = $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics
+RELEASE_CHECK_SETTINGS = \
+  $(if $(wildcard $(SIGNOFF_PARASITICS)/SS.spef),OCC_PATHS_SLOW_SPEF=$(SIGNOFF_PARASITICS)/SS.spef) \
+  $(if $(wildcard $(SIGNOFF_PARASITICS)/FF.spef),OCC_PATHS_FAST_SPEF=$(SIGNOFF_PARASITICS)/FF.spef)
+
+.PHONY: release-checks release-checks-cases mode-sync-check mode-sync-check-cases grant-paths
+
+release-checks: $(FINAL_DEF) $(FINAL_GDS) tests-src
+	status=0; \
+	$(MAKE) --no-print-directory -k checks occ-mode-check occ-gate-mode-check occ-paths scan-shift-timed \
+	  $(RELEASE_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory -k mode-sync-check layout-check strip-check || status=1; \
+	exit $$status
+
+# Each check must still catch its bad inputs.
+release-checks-cases: $(FINAL_DEF) tests-src
+	status=0; \
+	$(MAKE) --no-print-directory -k checks-cases occ-mode-check-cases occ-gate-mode-check-cases xcheck-mode-cases \
+	  scan-shift-timed-cases mode-sync-check-cases layout-check-cases $(RELEASE_CHECK_SETTINGS) || status=1; \
+	exit $$status
+
+# The structure of the scan_mode synchronizers in the routed netlist. Sign-off's
+# crossing search cannot see them, because every mode's case analysis holds
+# scan_mode constant, so this check stands in for it.
+MODE_SYNC_CASES = tests/cases/mode_sync
+MODE_SYNC_CASE_DIR = $(CHECKS_DIR)/mode_sync_cases
+
+mode-sync-check: $(FINAL_DEF)
+	python3 scripts/check_mode_sync.py $(LAYOUT_DIR)/final.v
+
+mode-sync-check-cases: $(FINAL_DEF)
+	@mkdir -p $(MODE_SYNC_CASE_DIR)
+	@grep -v '^#' $(MODE_SYNC_CASES)/cases.txt | while read -r case message; do \
+	  python3 $(MODE_SYNC_CASES)/bad_netlist.py $$case $(LAYOUT_DIR)/final.v $(MODE_SYNC_CASE_DIR)/$$case.v || exit 1; \
+	  if python3 scripts/check_mode_sync.py $(MODE_SYNC_CASE_DIR)/$$case.v > $(MODE_SYNC_CASE_DIR)/$$case.log 2>&1; then \
+	    echo "missed: $$case passed"; exit 1; \
+	  elif grep -qF -- "$$message" $(MODE_SYNC_CASE_DIR)/$$case.log; then \
+	    echo "caught: $$case"; \
+	  else \
+	    echo "missed: $$case failed without \"$$message\""; exit 1; \
+	  fi; \
+	done
+
+# Setup slack of the grant loop and the token buckets at SS in func and capture
+GRANT_DIR = $(CHECKS_DIR)/grant_paths
+grant-paths: $(FINAL_DEF)
+	@mkdir -p $(GRANT_DIR)
+	for mode in func capture; do \
+	  DEF=$(FINAL_DEF) SPEF=$(LAYOUT_DIR)/eco.spef CORNER=slow MODE=$$mode \
+	    $(OPENROAD) scripts/grant_paths.tcl > $(GRANT_DIR)/$$mode.log 2>&1 || exit 1; \
+	done
+	grep -h "^paths" $(GRANT_DIR)/*.log
+
 # Pictures for the documents, scaled down from the layout's own
 doc-pictures: doc/layout.png doc/layout_placed.png
 

@@ -3,8 +3,24 @@
 
 CHECKS_DIR = $(BUILD)/checks
 CHECK_LAYOUT ?= $(LAYOUT_DIR)
-# Folder of the bench files of the OCC, OCC gate and reset checks; a patched copy can stand in.
-CHECK_TESTS ?= tests
+# Bench files of the OCC, OCC gate and reset checks. The files under tests/
+# are those of the first release, kept as they are; the changes that the
+# synchronized test entry of the OCCs and reset synchronizers brought are
+# eco/tests.patch, which make applies to a copy.
+TESTS_SRC := $(BUILD)/tests_src
+CHECK_TESTS ?= $(TESTS_SRC)/tests
+
+.PHONY: tests-src
+tests-src: $(TESTS_SRC)/patched
+
+$(TESTS_SRC)/inputs.md5: FORCE
+	$(call stamp,$(sort $(shell find tests -type f)) eco/tests.patch,)
+
+$(TESTS_SRC)/patched: $(TESTS_SRC)/inputs.md5
+	rm -rf $(TESTS_SRC)/tests $@
+	cp -r tests $(TESTS_SRC)/
+	patch -s -p1 -d $(TESTS_SRC) -i $(CURDIR)/eco/tests.patch
+	touch $@
 CHECK_NAME = $(notdir $(CHECK_LAYOUT))
 KIT_VERILOG = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = $(MACROS:%=tb/macros/%.v)
@@ -15,6 +31,8 @@ MACRO_MODELS = $(MACROS:%=tb/macros/%.v)
 
 checks: occ-check occ-gate-check xcheck scan-check clock-check vt-check
 checks-cases: occ-check-cases occ-gate-check-cases xcheck-cases scan-check-cases clock-check-cases vt-check-cases
+
+occ-check occ-check-cases occ-gate-check occ-gate-check-cases xcheck xcheck-cases: tests-src
 
 # $(call expect_failure,CASE,LOG,MESSAGE,COMMAND): the command must fail and log the message
 define expect_failure
@@ -130,7 +148,7 @@ SCAN_CASE = $(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(SCAN_CASE_DIR
 # routed wires are extracted.
 CLOCK_DEF ?= $(CHECK_LAYOUT)/final.def
 # Sign-off writes one SPEF a corner (SS.spef, FF.spef); each session reads its corner's.
-CLOCK_SPEF_DIR ?= $(if $(filter $(LAYOUT_DIR),$(CHECK_LAYOUT)),$(wildcard $(BUILD)/signoff/bayberry_bwp/parasitics))
+CLOCK_SPEF_DIR ?= $(if $(filter $(LAYOUT_DIR),$(CHECK_LAYOUT)),$(wildcard $(SIGNOFF_PARASITICS)))
 CLOCK_DIR ?= $(CHECKS_DIR)/clock/$(CHECK_NAME)
 CLOCK_RUNS = slow,func slow,capture typical,func typical,capture fast,func fast,capture
 
@@ -259,9 +277,7 @@ occ-gate-check-cases:
 # stage, as NAME=PATH in order (NAME is the prefix of the ECO's cells), and
 # STAGE_LOGS their logs as NAME=PATH; BUDGET_DETAIL=1 adds the hold buffers
 # by path and the last stage's cells by threshold voltage and area.
-# cell-budget-1.1 runs it on release 1.1's layout: the 1.0 layout's stages,
-# then the 1.1 ECO's final DEF as the stage eco1.
-.PHONY: cell-budget cell-budget-1.1
+.PHONY: cell-budget
 
 STAGE_DEFS ?=
 STAGE_LOGS ?=
@@ -273,22 +289,18 @@ CELL_BUDGET_ENV = LAYOUT_DIR=$(CHECK_LAYOUT) SYNTH_CELLS=$(SYNTH_DIR)/cells.rpt 
 cell-budget:
 	$(strip $(CELL_BUDGET_ENV)) $(OPENROAD) scripts/cell_budget.tcl
 
-cell-budget-1.1:
-	$(MAKE) --no-print-directory cell-budget CHECK_LAYOUT=$(ECO_BASE_LAYOUT) \
-	  STAGE_DEFS=eco1=$(ECO_LAYOUT)/final.def STAGE_LOGS=eco1=$(ECO_LAYOUT)/eco1.log BUDGET_DETAIL=1
-
 # Test entry and exit with both fast clocks running, at both phases of the
-# mode synchronizer, with the bench files of MODE_TESTS (the patched copy of
-# the tests). The RTL check runs the patched OCC unless OCC_MODE_SOURCE names
-# another.
-MODE_SOURCE_DIR ?= $(BUILD)/eco/src
-MODE_TESTS ?= $(MODE_SOURCE_DIR)/tests
+# mode synchronizer. The RTL check runs rtl/bwp_occ.sv unless OCC_MODE_SOURCE
+# names another.
+MODE_TESTS ?= $(CHECK_TESTS)
 MODE_PHASES = before after
-OCC_MODE_SOURCE ?= $(MODE_SOURCE_DIR)/rtl/bwp_occ.sv
+OCC_MODE_SOURCE ?= rtl/bwp_occ.sv
 OCC_MODE_DIR ?= $(CHECKS_DIR)/occ_mode
 OCC_GATE_MODE_DIR ?= $(CHECKS_DIR)/occ_gate_mode/$(CHECK_NAME)
 
 .PHONY: occ-mode-check occ-mode-check-cases occ-gate-mode-check occ-gate-mode-check-cases xcheck-mode-cases occ-paths
+
+occ-mode-check occ-mode-check-cases occ-gate-mode-check occ-gate-mode-check-cases xcheck-mode-cases: tests-src
 
 occ-mode-check:
 	@test -f $(MODE_TESTS)/occ/occ_tb.sv || { echo "FAIL: no OCC bench in $(MODE_TESTS)"; exit 1; }
@@ -360,7 +372,7 @@ occ-gate-mode-check-cases:
 
 # The reset check's watch of the OCC outputs, on resets released one fast
 # cycle after the clocks start, before the mode synchronizers have settled
-XCHECK_MODE_RTL = $(RTL_FILES:rtl/%=$(MODE_SOURCE_DIR)/rtl/%)
+XCHECK_MODE_RTL = $(RTL_FILES)
 XCHECK_MODE_CASE_DIR = $(CHECKS_DIR)/xcheck_cases/early_release
 
 xcheck-mode-cases:

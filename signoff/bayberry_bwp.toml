@@ -93,6 +93,24 @@ reason = "scan flops and chains are added after synthesis, and the RTL ties the 
 [power]
 workload = "test=workload"
 
+# Hand-off views, committed for the chip (make handoff-views), against the
+# ones built from this layout
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/*.txt"
+built = "build/handoff/*.txt"
+
 # Port bits that the interface description fixes
 [[allow]]
 what = "constant_output"

@@ -226,7 +226,11 @@ effect of each reset alone is defined, so the chip may release them in any
 order. At power-up the chip should assert all three together. Software
 then programs the registers through the register port, which answers once
 both ``rst_cfg_n`` and ``rst_core_n`` are released, and writes
-``CTRL.ENABLE`` last. Grants begin after ``QUIET_CYCLES`` core cycles.
+``CTRL.ENABLE`` last. Grants begin once ``QUIET_CYCLES`` core cycles have
+passed after that write and any link reset sweep has ended. A sweep follows
+power-up when ``rst_link_n`` is still low as the core leaves reset, and ends
+about 1,030 core cycles after the core reset ends. If the link is still in
+reset at the write, the quiet time counts from the end of that reset.
 
 Constraints
 -----------

@@ -5,8 +5,8 @@ This page gives everything that can be seen at the pins and registers of
 ``bayberry_bwp``: the ports, the header formats, the handshakes, the register
 map, and the outcome wherever two requests meet on one resource. A testbench
 should be writable from this page and the reset rules in the specification.
-``TENANTS`` is the number of tenants (16 by default, 12 to 20 accepted) and
-``Q = 2 * TENANTS`` is the number of header queues.
+``TENANTS`` is the number of tenants (12 in the delivered block, 12 to 20
+accepted) and ``Q = 2 * TENANTS`` is the number of header queues.
 
 Conventions
 -----------
@@ -200,8 +200,9 @@ follow grant order. The fabric returns exactly one 512-bit beat on
 must return it within 24 core cycles of taking the notice for the block to
 keep granting one request per cycle (the egress holds 32 requests). A later
 beat only slows grants down. ``fab_wdata_ready`` is high whenever the block
-can take a beat. ``fab_wdata`` carries no identifier: beats are matched to
-notices by order alone.
+can take a beat. A beat may be transferred at the same edge as its notice.
+``fab_wdata`` carries no identifier: beats are matched to notices by order
+alone.
 
 Snoop responses
 ---------------
@@ -254,9 +255,10 @@ Bits       Field     Meaning
 =========  ========  =====================================================
 
 Every request that takes a tag gets exactly one response. Posted writes get
-none. ``fab_rsp_data`` is zero when bit 36 is clear. Responses leave in the
-order in which the link delivered them, which is free with respect to the
-request order.
+none. ``fab_rsp_data`` is zero when bit 36 is clear. Bit 36 follows the kind
+of the link's message, so an error completion of a read may come without a
+line (kind 10). Responses leave in the order in which the link delivered them,
+which is free with respect to the request order.
 
 Link transmit channel
 ---------------------
@@ -290,7 +292,9 @@ Bits       Field       Meaning
 =========  ==========  ====================================================
 63:62      kind        00 credit return only, 01 completion with data,
                        10 completion without data, 11 reserved
-61:60      status      returned to the fabric unchanged
+61:60      status      returned to the fabric unchanged. The link sends
+                       00, 01 or 10. Status 11 marks the block's own
+                       link-reset answers.
 59:50      tag         the request's tag
 49:8       zero
 7:0        credits     posted (IO_P) credits returned, 0 to 255
@@ -313,8 +317,8 @@ block performs the access and raises ``cfg_ack``, with ``cfg_rdata`` valid for
 a read. The requester drops ``cfg_req``, and the block then drops
 ``cfg_ack``. Address, write enable and data must stay stable while ``cfg_req``
 is high. Addresses are byte addresses of 32-bit registers. Reads of unmapped
-addresses return zero and writes to them are ignored. A read does not change
-any register.
+addresses return zero and writes to them are ignored. An address whose bits
+1:0 are not zero is unmapped. A read does not change any register.
 
 Registers
 ---------
@@ -324,29 +328,41 @@ Address    Name               Access  Reset        Function
 =========  =================  ======  ===========  ========================================================
 0x0000     ``ID``             RO      0x4257_5001  block identifier
 0x0004     ``PARAMS``         RO      see text     [4:0] TENANTS, [11:8] log2 of queue depth, [26:16] tags (1024)
-0x0008     ``CTRL``           RW      0            [0] ENABLE: grants allowed. Writing 1 after a core reset starts the quiet time
-0x000C     ``STATUS``         RO      see text     [0] QUIET: quiet time running, [1] WAIT_ENABLE, [2] SWEEP: link reset sweep running, [3] LINK_DOWN
+0x0008     ``CTRL``           RW      0            [0] ENABLE: grants allowed. Only the first write of 1 after a core reset starts the quiet time,
+                                                   which runs the length loaded then. During a link reset that write defers the quiet time to the
+                                                   end of the reset, where the length is loaded. Later writes to CTRL or QUIET_CYCLES do not
+                                                   restart or change it. Clearing ENABLE stops grants only
+0x000C     ``STATUS``         RO      see text     [0] QUIET: quiet time running, [1] WAIT_ENABLE: no write of 1 to ENABLE since the last core
+                                                   reset, [2] SWEEP: link reset sweep running, [3] LINK_DOWN
 0x0010     ``QUIET_CYCLES``   RW      0x0010_0000  length of the quiet time in core cycles
-0x0014     ``DROPPED_RSP``    RO      0            completions dropped in quiet times (wraps)
-0x0018     ``DROPPED_CRD``    RO      0            messages with a non-zero credit field dropped in quiet times (wraps)
-0x001C     ``UNEXPECTED``     RO      0            completions for tags not outstanding, and kind 11 messages (wraps)
+0x0014     ``DROPPED_RSP``    RO      0            completions dropped while the block is not running, from a reset to the end of its quiet time
+                                                   (wraps)
+0x0018     ``DROPPED_CRD``    RO      0            messages with a non-zero credit field dropped while the block is not running, from a reset to
+                                                   the end of its quiet time (wraps)
+0x001C     ``UNEXPECTED``     RO      0            completions for tags not outstanding, and kind 11 messages, which are always counted here
+                                                   (wraps)
 0x0020     ``CREDIT_INIT0``   RW      64           [9:0] initial IO_P credits
 0x0024     ``CREDIT_INIT1``   RW      64           [9:0] initial IO_NP credits
 0x0028     ``CREDIT_INIT2``   RW      64           [9:0] initial CACHE_REQ credits
 0x002C     ``CREDIT_INIT3``   RW      64           [9:0] initial CACHE_DATA credits
 0x0030     ``CREDIT_AVAIL0``  RO      0            [9:0] IO_P credits available now; 0x0034 to 0x003C likewise for pools 1 to 3
 0x0040     ``TAGS_USED``      RO      0            [10:0] tags outstanding
-0x0044     ``SWEPT``          RO      0            responses of status 11 sent after link resets (wraps)
+0x0044     ``SWEPT``          RO      0            tags answered with status 11 by link-reset sweeps, and completions answered with status 11
+                                                   because a link reset dropped their line (wraps)
 0x0100     ``QCFG_WEIGHT``    RW      1            at 0x0100 + 0x20 * tenant + 0x10 * class: [7:0] round-robin weight, 0 counts as 1
 0x0104     ``QCFG_RATE``      RW      256          [8:0] tokens added per core cycle, in 1/256 of a request (256: no limit, 0: none)
-0x0108     ``QCFG_BURST``     RW      64           [9:0] bucket depth in requests, 0 counts as 1
-0x010C     ``QSTATUS``        RO      0            [11:0] tokens (whole requests, two's complement), [19:16] entries queued, [24] promoted
+0x0108     ``QCFG_BURST``     RW      64           [9:0] bucket depth in requests, 0 counts as 1. A bucket above a lowered depth is cut at once
+                                                   to the new depth plus two refills
+0x010C     ``QSTATUS``        RO      0            [11:0] whole tokens of the bucket register, rounded down (two's complement). An idle queue
+                                                   reads up to QCFG_BURST plus two refills (66 at depth 64 and rate 256). [19:16] entries
+                                                   queued, [24] promoted
 =========  =================  ======  ===========  ========================================================
 
 ``class`` is 0 for CXL.io and 1 for CXL.cache. A queue holds ``floor(128 / TENANTS)`` headers, rounded down
 to a power of two (8 at 12 to 16 tenants, 4 at 17 to 20). Registers take their
-new value a few core cycles after ``cfg_ack`` rises. The credit pools take a
-changed ``CREDIT_INIT`` value only at the end of the next quiet time.
+new value at the latest a few core cycles after ``cfg_ack`` rises. The credit
+pools take a changed ``CREDIT_INIT`` value only at the end of the next quiet
+time.
 
 Scheduling
 ----------
@@ -384,10 +400,12 @@ Same tag                                   A tag is never given out again before
                                            a reset has ended.
 Response and new request on one tag        A response frees its tag at the response stage. The tag can be
                                            granted again from the next cycle on.
-Two responses on one tag                   The first frees the tag; the second is dropped and counted in
-                                           UNEXPECTED.
-Register write and the same register's     The register takes the write a few core cycles after the
-use in a grant                             acknowledge. Grants before that use the old value.
+Two responses on one tag                   The first frees the tag. A second response that arrives before the
+                                           tag is granted again is dropped and counted in UNEXPECTED. The
+                                           link must not send one later, because it would answer the new
+                                           request.
+Register write and the same register's     The register takes the write at the latest a few core cycles after
+use in a grant                             the acknowledge. Grants until then may use either value.
 Two register port accesses                 Cannot overlap: the handshake serializes them.
 =========================================  ==================================================================
 
@@ -399,7 +417,9 @@ least 8 cycles of every clock it reaches (``rst_core_n`` and ``rst_link_n``
 reach both ``core_clk`` and ``link_clk``, ``rst_cfg_n`` reaches ``cfg_clk`` and
 ``core_clk``). While a domain is in reset, and until its reset synchronizer
 releases it two cycles after the input rises, no port behind it accepts a
-transfer and its valid outputs are low.
+transfer and its valid outputs are low. A transfer can still take place at the
+first edge of a clock after the input falls, the edge that resets the logic
+behind the port.
 
 ==================  ==================================================================================
 Reset alone         Effect
@@ -412,7 +432,8 @@ Reset alone         Effect
                     counted, and every beat on ``fab_wdata`` is accepted and discarded (the fabric
                     must return the data of every notice it took before the reset within that time).
                     At its end the pools are loaded from ``CREDIT_INIT``. The link side finishes
-                    the message it is already offering.
+                    the message it is already offering. ``lnk_rx_ready`` is low while the reset
+                    lasts.
 ``rst_link_n``      Clears the link-domain units and empties both FIFOs and the snoop FIFO. The core
                     side stops writing the transmit FIFO and stops granting, and, once the response
                     stage is empty, answers every tag that had been sent to the link with a response
@@ -420,7 +441,10 @@ Reset alone         Effect
                     from the end of the reset, with completions and credit returns dropped and
                     counted. At its end each pool is loaded with its ``CREDIT_INIT`` value less the
                     credits held by requests still in the egress, and grants resume. Requests still
-                    in the egress go to the link normally.
+                    in the egress go to the link normally. ``fab_snp_ready`` may stay high, and
+                    responses taken during the reset are sent after it. A link reset that ends
+                    while the block waits for ENABLE adds no quiet time of its own. The quiet time
+                    then counts from the ENABLE write, and grants also wait for the sweep.
 ``rst_cfg_n``       Clears the register port only. An access in progress is abandoned without an
                     acknowledge, and the four-phase handshake restarts cleanly after the reset.
 ==================  ==================================================================================
@@ -433,12 +457,13 @@ Test
 ----
 
 ``scan_mode`` is 0 in functional use. From release 1.1 it may change while
-both fast clocks run: each OCC takes it through a two-flop synchronizer on
-its own fast clock, and the synchronized mode follows within three fast
-cycles. ``scan_en`` still changes at least one ``scan_clk`` period after
+both fast clocks run: each OCC takes it through a two-flop synchronizer on its
+own fast clock, and the synchronized mode follows within three fast cycles.
+``scan_en`` still changes at least one ``scan_clk`` period after
 ``scan_mode``, and at test exit ``scan_en`` falls first and ``scan_mode`` at
 least one period later. A domain reset is held low for at least two fast
-cycles after its clocks start, since the synchronizers have no reset. With
-the reset inputs high, a change of ``scan_mode`` leaves every domain out of
-reset. The test protocol and the OCC are in the specification (Clocks and
-test).
+cycles after its clocks start, since the synchronizers have no reset. With the
+reset inputs high, a change of ``scan_mode`` leaves every domain out of reset.
+A reset pulsed low in test mode with fewer than two edges of its domain clock
+after it resets the domain again at test exit, until its synchronizer releases
+it. The test protocol and the OCC are in the specification (Clocks and test).

@@ -136,12 +136,19 @@ those that came from a counterexample name it.
 #. The link side compares a stamp with the count of transmit FIFO words that
    have passed the merge into the output register, not with the FIFO read
    address (counterexample 2).
-#. Stamp and link-side count are 8 bits, and a stamp is reached when
-   (count − stamp) modulo 256 is below 128. A stamp can be ahead of the count
-   by the 64 FIFO words plus the word in the macro read stage. A 7-bit
-   compare (modulo 128, reached below 64) takes 65 ahead as reached
-   (counterexample 3). The snoop FIFO entry
-   is therefore 64 + 8 bits.
+#. Stamp and link-side count are 7 bits, and a stamp is reached when
+   (count − stamp) modulo 128 is below 32. A stamp can be up to 66 words ahead
+   of the count (the 64 FIFO words, the macro output and the skid), and the
+   count passes a stamp by only the few words loaded while a new response
+   crosses into the link domain, so the two ranges stay apart. A window of
+   half the modulus (reached below 64) takes 65 ahead as reached
+   (counterexample 3). The snoop FIFO entry is 64 + 7 bits. No model run
+   uses this compare. The passing message model run compares modulo 8, four
+   times its two-word FIFO, reached below 4, which is an 8-bit compare
+   (modulo 256, reached below 128) scaled down. The run of
+   counterexample 3 compares modulo 4, reached below 2. The pipeline model
+   keeps each stamp as the number of words still to be read, with no wrap.
+   In neither model does the count pass a stamp.
 #. A promoted queue drops only the token and deficit checks. It keeps the
    credit, tag and egress checks (counterexample 4).
 #. Every resource counter (pools, tags, egress space) is updated from the
@@ -220,8 +227,9 @@ coherent write of tenant 0 to line X and S a snoop response to line X.
 #. **7-bit stamp.** With the count of decision 4, S is stamped while the
    transmit FIFO holds W and a later read and the read stage holds an earlier
    read, so S is three words ahead of the count. With a wrap at twice the FIFO
-   depth, as a 7-bit pointer wraps at 128 against 64 words, three ahead reads
-   as one behind and S goes at once. Decision 5.
+   depth and a window of half the modulus, as modulo 128 reached below 64 has
+   against 64 words, three ahead reads as one behind and S goes at once.
+   Decision 5.
 #. **Promoted queue without the egress check.** Tenant 1's read R and write W
    (line X) wait at rate zero, and S promotes tenant 1. R is granted, a second
    read R2 arrives, and W is granted and fills the egress. A second write to
@@ -372,8 +380,8 @@ Set ``CREDIT_INIT2`` (CACHE_REQ) to 100 before the quiet time ends. Hold
 allows, then W, then S. Once W's beat is taken and 20 cycles have passed,
 raise ``lnk_tx_ready``. Run N = 63 to 68. Expected in every run: all N reads,
 then W, then S. One of the runs stamps S when the FIFO is full with W as its
-last word and a further word is in the read stage, which is the case a 7-bit
-compare gets wrong.
+last word and a further word is in the read stage, which is the case a
+compare reached below 64 modulo 128 gets wrong.
 
 **4. Promotion while the egress is full** (counterexample 4)
 

@@ -14,6 +14,7 @@ SDC_CAPTURE := constraints/capture.sdc
 
 include tools/tools.mk
 -include flow/flow.mk
+include closure/closure.mk
 -include flow/handoff.mk
 # The pictures' stamps are made by a pattern rule; make must keep them.
 .PRECIOUS: $(LAYOUT_DIR)/%.png.inputs

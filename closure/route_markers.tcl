@@ -1,0 +1,118 @@
+# Router markers at a macro's pin edge, cleared on the routed database
+#
+# The east macros have all their pins on one side edge, a pin on every M4
+# track, and their own M4 supply rails start 24 nm inside that edge. Where
+# the detailed route reaches such a pin from an M5 wire that runs over the
+# macro's edge, the via's M4 enclosure reaches the rail and breaks the
+# spacing rules. For each macro with markers at its pin edge, an M5 routing
+# obstruction over the edge makes the router reach the pins on M4 from
+# outside, and the macro's pin nets are routed again. Other wires and every
+# cell stay as they are. The stage writes the routed database back under
+# its own name, because the ECO stage after it opens that name; the
+# router's own result is kept as route_detailed.odb.
+
+source [file join [file dirname [info script]] .. flow setup.tcl]
+open_stage route {slow fast} 1
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set report $layout_dir/route.drc.rpt
+
+# The obstruction covers the pins and the rail ends, and keeps off the M5
+# tracks beside the edge that the M4 wires jog up to.
+set outside [expr {round(0.06 * $dbu)}]
+set inside [expr {round(0.2 * $dbu)}]
+
+proc count_markers {report} {
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[string match "*bbox = *" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+# marker windows
+set windows {}
+set file [open $report]
+foreach line [split [read $file] \n] {
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line all x1 y1 x2 y2]} {
+    lappend windows [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  }
+}
+close $file
+puts "markers: [llength $windows] in the detailed route"
+if {[llength $windows] == 0} {
+  puts "markers: none, the routed database stays as it is"
+  exit 0
+}
+
+# macros with markers at their pin edge
+# A macro's pin edge is the side edge that its pins lie on.
+set macros {}
+set matched 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pins_west [expr {[$inst getOrient] in {R0 MX}}]
+  set edge [expr {$pins_west ? [$box xMin] : [$box xMax]}]
+  set near 0
+  foreach window $windows {
+    lassign $window x1 y1 x2 y2
+    if {$x2 >= $edge - $dbu && $x1 <= $edge + $dbu && $y2 >= [$box yMin] && $y1 <= [$box yMax]} {
+      incr near
+    }
+  }
+  if {$near == 0} {
+    continue
+  }
+  incr matched $near
+  if {$pins_west} {
+    set x1 [expr {$edge - $outside}]
+    set x2 [expr {$edge + $inside}]
+  } else {
+    set x1 [expr {$edge - $inside}]
+    set x2 [expr {$edge + $outside}]
+  }
+  odb::dbObstruction_create $block [$tech findLayer M5] $x1 [$box yMin] $x2 [$box yMax]
+  lappend macros $inst
+  puts "markers: $near at the pin edge of [$inst getName], M5 obstruction over x [expr {$x1 / double($dbu)}]\
+    to [expr {$x2 / double($dbu)}] um"
+}
+if {$matched < [llength $windows]} {
+  puts "markers: [expr {[llength $windows] - $matched}] lie at no macro pin edge and are left to the ECO stage"
+}
+if {[llength $macros] == 0} {
+  exit 0
+}
+file copy -force $layout_dir/route.odb $layout_dir/route_detailed.odb
+file copy -force $report $layout_dir/route_detailed.drc.rpt
+
+# pin nets routed again
+set nets [dict create]
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets $net 1
+    }
+  }
+}
+global_route -start_incremental
+foreach net [dict keys $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "markers: [dict size $nets] pin nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+puts "markers: [count_markers $report] left after the stage"
+save_stage route

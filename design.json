@@ -87,7 +87,6 @@
       "+test=reset_core",
       "+test=reset_link",
       "+test=reset_cfg",
-      "+test=credit_reset",
       "+test=isolation",
       "+test=limits",
       "+test=posted",

@@ -58,9 +58,7 @@
     reg_expect(REG_TAGS_USED, 0);
   endtask
 
-  task automatic test_credit_reset();
-    deadline_ns = 60000.0;
-
+  task automatic credit_reset_cases();
     // IO_P: 48 posted writes, 32 of them granted
     hold_egress();
     for (int i = 0; i < 48; i++)
@@ -83,4 +81,9 @@
       repeat (MATCH_SHARE)
         void'(fabric.push_request(CLASS_CACHE, t, OP_DIRTY_EVICT, fabric.pick_line(t)));
     lowered_credits_reset(POOL_CACHE_DATA, LOWERED_CREDITS);
+  endtask
+
+  task automatic test_credit_reset();
+    deadline_ns = 20000.0;
+    credit_reset_cases();
   endtask

@@ -53,6 +53,11 @@ reason = "Gray-coded pointers of the snoop response FIFO"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_snoop_fifo.held_offer_n"]
+reason = "level of the link side that lnk_tx still offers a word taken before a core reset, through a two-flop synchronizer into the quiet timer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_cfg_port.request", "u_regs.cfg_acknowledge"]
 reason = "four-phase request and acknowledge levels of the register port"
 

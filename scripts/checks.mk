@@ -119,6 +119,24 @@ xcheck-cases:
 XCHECK_CASE = $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(XCHECK_CASE_DIR)/run \
   XCHECK_RTL="$(RTL_FILES:rtl/bwp_cfg_port.sv=$(XCHECK_CASE_DIR)/bwp_cfg_port.sv)"
 
+# Reset reach on the synthesized netlist: in functional mode a reset port may reach
+# another domain only at the data pin of a synchronizer's first stage
+RESET_REACH_NETLIST ?= $(SYNTH_NETLIST)
+RESET_REACH_DIR ?= $(CHECKS_DIR)/reset_reach
+RESET_REACH = python3 scripts/reset_reach.py --liberty $(SLOW_LIBS) $(MACRO_LIBS) \
+  --home rst_core_n=core_clk rst_link_n=link_clk rst_cfg_n=cfg_clk --constant scan_mode=0 scan_en=0
+
+.PHONY: reset-reach reset-reach-cases
+
+reset-reach:
+	mkdir -p $(RESET_REACH_DIR)
+	$(RESET_REACH) --netlist $(RESET_REACH_NETLIST) > $(RESET_REACH_DIR)/report.txt 2>&1; \
+	  status=$$?; cat $(RESET_REACH_DIR)/report.txt; exit $$status
+
+reset-reach-cases:
+	$(call expect_failure,async_copy,$(CHECKS_DIR)/reset_reach_cases/async_copy.log,RESET REACH FAIL,\
+	  $(RESET_REACH) --netlist tests/cases/reset_reach/async_copy.v)
+
 # Scan shift through every chain of the routed netlist. It runs in the
 # four-state simulator, which builds the netlist in seconds; the two-state one
 # had not built it after six minutes.

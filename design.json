@@ -4,6 +4,7 @@
     "rtl/bwp_pkg.sv",
     "rtl/bwp_sync.sv",
     "rtl/bwp_rst_sync.sv",
+    "rtl/bwp_rst_cross.sv",
     "rtl/bwp_clk_gate.sv",
     "rtl/bwp_clk_mux.sv",
     "rtl/bwp_occ.sv",

@@ -26,8 +26,10 @@ read_sdc $sdc_file
 # clock check, and scan_mode, which is static in func, starts no path. With
 # the ECO the enables come from a register either way.
 # The reset synchronizers' bypass keeps scan_mode's func value on its select
-# pin, or each reset pin would time as a path past its synchronizer (1.0's
-# mux, and 1.1's AND-OR gate, whose cell the ECO renames).
+# pins, or each reset pin would time as a path past its synchronizer (1.0's
+# mux, and 1.1's AND-OR gate, whose cell the ECO renames). The two copies
+# that cross into the other fast domain have an OR-AND gate, whose A2 takes
+# the inverted mode.
 proc move_func_case {} {
   if {$::mode eq "func"} {
     unset_case_analysis [get_ports scan_mode]
@@ -37,11 +39,18 @@ proc move_func_case {} {
       set_case_analysis 1 [get_pins $mux.u_ao/B2]
     }
     set bypass [get_pins -quiet {u_rst_*.u_bypass_ao/A2 eco1_u_rst_*_u_bypass_ao/A2}]
-    if {[llength $bypass] != 5} {
-      puts "FAIL: [llength $bypass] reset bypass select pins, expected 5"
+    set cross_functional [get_pins -quiet u_rst_*.u_bypass_oa/A2]
+    set cross_test [get_pins -quiet u_rst_*.u_bypass_oa/B2]
+    set found [expr {[llength $bypass] + [llength $cross_functional]}]
+    if {$found != 5 || [llength $cross_test] != [llength $cross_functional]} {
+      puts "FAIL: $found reset bypass select pins, expected 5"
       exit 1
     }
     set_case_analysis 0 $bypass
+    if {[llength $cross_functional] > 0} {
+      set_case_analysis 1 $cross_functional
+      set_case_analysis 0 $cross_test
+    }
   }
 }
 move_func_case

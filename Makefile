@@ -183,7 +183,8 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views handoff
 # each corner once there are some: the OCC, reset, scan, clock and Vt checks,
 # test entry and exit on the RTL and the routed netlist, the paths of the
 # mode synchronizers, scan shift with routed delays, the mode synchronizers'
-# structure and the floorplan.
+# structure, the reach of each reset port into other domains and the
+# floorplan.
 SIGNOFF_PARASITICS = $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics
 RELEASE_CHECK_SETTINGS = \
   $(if $(wildcard $(SIGNOFF_PARASITICS)/SS.spef),OCC_PATHS_SLOW_SPEF=$(SIGNOFF_PARASITICS)/SS.spef) \
@@ -195,14 +196,15 @@ release-checks: $(FINAL_DEF) $(FINAL_GDS) tests-src
 	status=0; \
 	$(MAKE) --no-print-directory -k checks occ-mode-check occ-gate-mode-check occ-paths scan-shift-timed \
 	  $(RELEASE_CHECK_SETTINGS) || status=1; \
-	$(MAKE) --no-print-directory -k mode-sync-check layout-check strip-check || status=1; \
+	$(MAKE) --no-print-directory -k mode-sync-check reset-reach layout-check strip-check || status=1; \
 	exit $$status
 
 # Each check must still catch its bad inputs.
 release-checks-cases: $(FINAL_DEF) tests-src
 	status=0; \
 	$(MAKE) --no-print-directory -k checks-cases occ-mode-check-cases occ-gate-mode-check-cases xcheck-mode-cases \
-	  scan-shift-timed-cases mode-sync-check-cases layout-check-cases $(RELEASE_CHECK_SETTINGS) || status=1; \
+	  scan-shift-timed-cases mode-sync-check-cases reset-reach-cases layout-check-cases $(RELEASE_CHECK_SETTINGS) \
+	  || status=1; \
 	exit $$status
 
 # The structure of the scan_mode synchronizers in the routed netlist. Sign-off's

@@ -10,12 +10,21 @@ module bwp_rst_cross (
   logic released;
   logic functional_mode;
 
-  // The pin is sampled as data, with no asynchronous clear, so that in
-  // functional mode the copy falls and rises only at an edge of clk. Every
-  // flop of this domain that the copy reaches, as data or as a reset, then
-  // sees an ordinary synchronous signal while the other domain's reset falls.
+  // Only the first flop is cleared by the pin. The second samples it with no
+  // clear, so that in functional mode the copy falls and rises only at an
+  // edge of clk, one or two edges after the pin, and every flop of this
+  // domain that the copy reaches, as data or as a reset, sees an ordinary
+  // synchronous signal while the other domain's reset falls. The pin itself
+  // meets this clock only at the first flop's clear, which the reset
+  // constraints bound.
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n)
+      meta <= 1'b0;
+    else
+      meta <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    meta <= rst_in_n;
     released <= meta;
   end
 

@@ -120,7 +120,8 @@ XCHECK_CASE = $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(XCHECK_CASE_DIR)/
   XCHECK_RTL="$(RTL_FILES:rtl/bwp_cfg_port.sv=$(XCHECK_CASE_DIR)/bwp_cfg_port.sv)"
 
 # Reset reach on the synthesized netlist: in functional mode a reset port may reach
-# another domain only at the data pin of a synchronizer's first stage
+# another domain only at the data or clear pin of a synchronizer's first stage,
+# a register whose output goes only to the data pin of one register of its clock
 RESET_REACH_NETLIST ?= $(SYNTH_NETLIST)
 RESET_REACH_DIR ?= $(CHECKS_DIR)/reset_reach
 RESET_REACH = python3 scripts/reset_reach.py --liberty $(SLOW_LIBS) $(MACRO_LIBS) \

@@ -427,7 +427,7 @@ def main():
                 verdict = "FAIL: reaches a clock pin"
             elif clock == home:
                 verdict = "own domain"
-            elif role == "data" and design.first_stage(index):
+            elif role in ("data", "clear") and design.first_stage(index):
                 verdict = "synchronizer first stage"
             elif role == "clear":
                 verdict = "FAIL: asynchronous clear or set in another domain"

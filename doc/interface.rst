@@ -303,10 +303,12 @@ Bits       Field       Meaning
 Every message's credit field counts, whatever its kind. A completion returns
 the credits that its request took (IO_NP, CACHE_REQ, and CACHE_DATA for
 writes). Posted writes get their IO_P credits back only through credit
-fields. A completion whose tag is not outstanding, or a message of kind 11,
-is dropped and counted in ``UNEXPECTED``. ``lnk_rx_ready`` stays high while
-there is room in the receive FIFO. The block may keep it low while the fabric
-holds ``fab_rsp_ready`` low.
+fields. A completion whose tag is not outstanding is dropped and counted in
+``UNEXPECTED``, or in ``DROPPED_RSP`` from a reset to the end of its quiet
+time, when every completion is dropped and counted there. A message of kind
+11 is dropped and always counted in ``UNEXPECTED``. ``lnk_rx_ready`` stays
+high while there is room in the receive FIFO. The block may keep it low while
+the fabric holds ``fab_rsp_ready`` low.
 
 Register port
 -------------
@@ -319,6 +321,10 @@ a read. The requester drops ``cfg_req``, and the block then drops
 is high. Addresses are byte addresses of 32-bit registers. Reads of unmapped
 addresses return zero and writes to them are ignored. An address whose bits
 1:0 are not zero is unmapped. A read does not change any register.
+
+An access that a core reset interrupts is acknowledged either with the value
+read before the reset or, once ``rst_core_n`` is released, with the value read
+after it. A write acknowledged around a core reset can be lost in it.
 
 Registers
 ---------
@@ -334,7 +340,8 @@ Address    Name               Access  Reset        Function
                                                    restart or change it. Clearing ENABLE stops grants only
 0x000C     ``STATUS``         RO      see text     [0] QUIET: quiet time running, [1] WAIT_ENABLE: no write of 1 to ENABLE since the last core
                                                    reset, [2] SWEEP: link reset sweep running, [3] LINK_DOWN
-0x0010     ``QUIET_CYCLES``   RW      0x0010_0000  length of the quiet time in core cycles
+0x0010     ``QUIET_CYCLES``   RW      0x0010_0000  core cycles counted by the quiet time (after a core reset, only once ``lnk_tx`` no longer offers a
+                                                   message from before the reset)
 0x0014     ``DROPPED_RSP``    RO      0            completions dropped while the block is not running, from a reset to the end of its quiet time
                                                    (wraps)
 0x0018     ``DROPPED_CRD``    RO      0            messages with a non-zero credit field dropped while the block is not running, from a reset to
@@ -345,7 +352,8 @@ Address    Name               Access  Reset        Function
 0x0024     ``CREDIT_INIT1``   RW      64           [9:0] initial IO_NP credits
 0x0028     ``CREDIT_INIT2``   RW      64           [9:0] initial CACHE_REQ credits
 0x002C     ``CREDIT_INIT3``   RW      64           [9:0] initial CACHE_DATA credits
-0x0030     ``CREDIT_AVAIL0``  RO      0            [9:0] IO_P credits available now; 0x0034 to 0x003C likewise for pools 1 to 3
+0x0030     ``CREDIT_AVAIL0``  RO      0            [9:0] IO_P credits available now, 0 while the pool owes credits after a link reset; 0x0034 to
+                                                   0x003C likewise for pools 1 to 3
 0x0040     ``TAGS_USED``      RO      0            [10:0] tags outstanding
 0x0044     ``SWEPT``          RO      0            tags answered with status 11 by link-reset sweeps, and completions answered with status 11
                                                    because a link reset dropped their line (wraps)
@@ -395,6 +403,9 @@ same line                                  earlier edge or the same edge. Later 
 Two snoop responses                        Leave in acceptance order.
 Write notices and write data               Data beats are matched to notices by order.
 Same credit pool, two grants               Never more grants than credits: a pool never goes below zero.
+Egress and new grants after a link reset   The requests in the egress take the link's new credits first, in
+                                           grant order. A new grant needs a credit beyond those and beyond
+                                           any that the pool owes.
 Same tag                                   A tag is never given out again before its response, or its
                                            link-reset error response, has freed it and the quiet time after
                                            a reset has ended.
@@ -414,34 +425,49 @@ Resets
 
 Each reset input is asynchronous and active low, and must be held low for at
 least 8 cycles of every clock it reaches (``rst_core_n`` and ``rst_link_n``
-reach both ``core_clk`` and ``link_clk``, ``rst_cfg_n`` reaches ``cfg_clk`` and
-``core_clk``). While a domain is in reset, and until its reset synchronizer
-releases it two cycles after the input rises, no port behind it accepts a
-transfer and its valid outputs are low. A transfer can still take place at the
-first edge of a clock after the input falls, the edge that resets the logic
-behind the port.
+reach both ``core_clk`` and ``link_clk``, ``rst_cfg_n`` reaches ``cfg_clk``
+only). While a domain is in reset, and until its reset synchronizer releases
+it two cycles after the input rises, no port behind it accepts a transfer and
+its valid outputs are low. A transfer can still take place at the first edge
+of a clock after the input falls, the edge that resets the logic behind the
+port. A reset reaches the other fast domain's side of the FIFOs two or three
+cycles of that clock after the input falls, so ``lnk_rx_ready`` falls by the
+fourth ``link_clk`` edge after ``rst_core_n`` falls.
 
 ==================  ==================================================================================
 Reset alone         Effect
 ==================  ==================================================================================
 ``rst_core_n``      Clears every core-domain unit and empties both FIFOs and the snoop FIFO. The
-                    registers return to their reset values, so ``CTRL.ENABLE`` is 0. After the reset,
-                    headers are accepted into the queues, but nothing is granted until software has
-                    written ``CTRL.ENABLE`` to 1 and then ``QUIET_CYCLES`` core cycles have passed.
-                    In that time every completion and credit return from the link is dropped and
-                    counted, and every beat on ``fab_wdata`` is accepted and discarded (the fabric
-                    must return the data of every notice it took before the reset within that time).
-                    At its end the pools are loaded from ``CREDIT_INIT``. The link side finishes
-                    the message it is already offering. ``lnk_rx_ready`` is low while the reset
-                    lasts.
-``rst_link_n``      Clears the link-domain units and empties both FIFOs and the snoop FIFO. The core
-                    side stops writing the transmit FIFO and stops granting, and, once the response
-                    stage is empty, answers every tag that had been sent to the link with a response
-                    of status 11 and returns its credits. A quiet time of ``QUIET_CYCLES`` then runs
+                    registers return to their reset values, so ``CTRL.ENABLE`` is 0. The link side
+                    runs on until the reset reaches it through its synchronizer, two or three link
+                    cycles after ``rst_core_n`` falls, and every message that it sends in that time
+                    is a whole request or snoop response that was waiting in the block. It then
+                    finishes the message it is offering, whenever ``lnk_tx_ready`` takes it.
+                    ``lnk_rx_ready`` is low while the reset lasts. After the reset, headers are
+                    accepted into the queues, but nothing is granted until software has written
+                    ``CTRL.ENABLE`` to 1 and then ``QUIET_CYCLES`` core cycles have passed. The
+                    cycles count from that write or, if it is later, from when the link takes the
+                    message that the link side was offering, which the core sees up to three core
+                    cycles after that transfer. In that time every completion and credit return from the link is
+                    dropped and counted, those of that message included, and every beat on
+                    ``fab_wdata`` is accepted and discarded (the fabric must return the data of
+                    every notice it took before the reset within that time). At its end the pools
+                    are loaded from ``CREDIT_INIT``.
+``rst_link_n``      Clears the link-domain units and empties both FIFOs and the snoop FIFO. Two or
+                    three core cycles after ``rst_link_n`` falls, the core side stops writing the
+                    transmit FIFO, and a cycle later it stops granting. Once the response stage is
+                    empty, it answers every tag that had been sent to the link with a response of
+                    status 11 and returns its credits. A quiet time of ``QUIET_CYCLES`` then runs
                     from the end of the reset, with completions and credit returns dropped and
                     counted. At its end each pool is loaded with its ``CREDIT_INIT`` value less the
-                    credits held by requests still in the egress, and grants resume. Requests still
-                    in the egress go to the link normally. ``fab_snp_ready`` may stay high, and
+                    credits held by requests still in the egress, and grants resume. A pool whose
+                    requests in the egress hold more credits than its ``CREDIT_INIT`` value is
+                    loaded with 0 and owes the rest, and credits that the link returns after the
+                    quiet time repay that debt before the pool grows. Requests still in the egress
+                    go to the link as the link has credits for them, so a pool never has more
+                    requests outstanding at the link than its ``CREDIT_INIT`` value plus the
+                    credits returned since the reset. Requests behind a waiting request wait too,
+                    because the egress sends in grant order. ``fab_snp_ready`` may stay high, and
                     responses taken during the reset are sent after it. A link reset that ends
                     while the block waits for ENABLE adds no quiet time of its own. The quiet time
                     then counts from the ENABLE write, and grants also wait for the sweep.
@@ -449,9 +475,11 @@ Reset alone         Effect
                     acknowledge, and the four-phase handshake restarts cleanly after the reset.
 ==================  ==================================================================================
 
-Queued headers, write grant notices that have not been sent and write data
-beats in the block are lost in a core reset. Snoop responses waiting in the
-block are lost in either reset.
+Queued headers, write grant notices that have not been sent, write data
+beats and snoop responses in the block are lost in a core reset. A link reset
+loses only the snoop responses in the snoop FIFO, which are already stamped
+for the link. Those still in the four-entry pending buffer, waiting for their
+writes or for room in the snoop FIFO, are kept and sent after the reset.
 
 Test
 ----

@@ -37,7 +37,8 @@ Egress                 32 requests                     24 cycles of fabric data 
 Transmit FIFO          64 x 576 bits                   nine 64x64 macros
 Receive FIFO           64 x 576 bits                   nine 64x64 macros
 Snoop FIFO             8 x (64 + 7) bits, flops        crossing for snoop responses
-Credit pools           4 pools, 10-bit counters        IO_P, IO_NP, CACHE_REQ, CACHE_DATA
+Credit pools           4 pools, 10-bit counters and    IO_P, IO_NP, CACHE_REQ, CACHE_DATA
+                       6-bit owed counts
 =====================  ==============================  ===========================================
 
 Request path
@@ -65,9 +66,10 @@ We number the cycles of one request from its grant in cycle G.
    entry is written, the egress entry is written, and a write grant notice is
    queued for writes.
 #. **Merge** (``bwp_egress``). The egress keeps requests in grant order. The
-   oldest one leaves when it is a read, or when its write data beat has
-   arrived. It is written into the transmit FIFO with its header in bits
-   575:512, and its tag is marked sent.
+   oldest one leaves when the link has a credit for it in every pool it needs
+   (see Credits), and it is a read or its write data beat has arrived. It is
+   written into the transmit FIFO with its header in bits 575:512, and its tag
+   is marked sent.
 #. **Link** (``bwp_async_fifo``). The link side reads the FIFO into the
    ``lnk_tx_data`` output register, ahead of which snoop responses may be
    merged.
@@ -153,6 +155,28 @@ below zero (R1) and never above its initial value. The pools also count the
 credits held by requests between grant and transmit FIFO write, which the
 reload after a link reset needs.
 
+After a link reset the requests still in the egress go out on the new link's
+credits, so the reload leaves their credits out. When they hold more than the
+initial value, the pool is loaded with zero and the difference goes into an
+owed count of its own (at most 32, the egress depth). Credits returned by the
+link repay it before the pool grows, so the pool never goes below zero and a
+grant still needs a credit in the pool. For example, with 32 posted writes in
+the egress and ``CREDIT_INIT0`` lowered to 4 over a link reset, IO_P is loaded
+with 0 and owes 28. Four writes go, and each further write waits for a credit
+from the link. ``CREDIT_AVAIL`` reads the pool, which is 0 while it owes
+credits.
+
+The egress sends its oldest request only while, for every pool that the
+request needs, the requests held are more than those owed. ``bwp_credit``
+registers two flags per pool for this (at least one and at least two such
+requests). The egress takes the second flag for a pool that sent in the cycle
+before, because the pools count a sent request a cycle after the transmit FIFO
+write. The flags take the owed count before the cycle's returns, so a
+repayment lets a request go a cycle later. While nothing is owed, every
+request held is covered, the head included, so the check never stops the
+egress in normal operation. The egress keeps the head's pools in a register of
+its own, so that the check does not wait for the buffer read.
+
 Tags and the tracker
 --------------------
 
@@ -223,16 +247,23 @@ The snoop FIFO (``bwp_snoop_fifo``) is 8 entries of 64-bit header and 7-bit
 stamp in flops, with Gray pointers into the link domain. On the link side we
 count the words that have been loaded into the ``lnk_tx_data`` output stage,
 not the words read from the macros: a word read from the FIFO but not yet
-loaded must still go before the response. A response at the head is ready
-once that count has reached its stamp, that is once the count less the stamp,
+loaded must still go before the response. A response at the head is ready once
+that count has reached its stamp, that is once the count less the stamp,
 modulo 128, is below 32. A stamp can lie up to 66 words ahead (a full FIFO and
-the read stage), and the count never runs more than a few words past a stamp,
-because a ready response goes first, so the window of 32 tells the two apart.
-The readiness is registered. A ready response takes the next link cycle in
-which the output stage can load, ahead of transmit FIFO data, and the
-one-word skid of the output stage sits after this merge point. This bounds its wait even
-when the transmit FIFO never runs empty (for example when ``lnk_tx_ready`` is
-high in only 85% of cycles). Snoop responses stay in acceptance order.
+the read stage), and the count never runs past a stamp, because no word is
+loaded while the head response is ready, so the window of 32 tells the two
+apart. The readiness is registered for the count and the head that follow each
+link cycle's load or take, so a response that reaches its stamp through a
+load, or comes to the head already ready after a take, is ready in the very
+next cycle. A response that is ready when its entry first crosses is seen as
+ready one cycle later. No word written after its stamp can reach the output
+stage in that cycle, because its write pointer crosses no more than one link
+cycle before the response's entry and needs three cycles to the load. A ready
+response takes the next link cycle in which the output stage can load, ahead
+of transmit FIFO data, and the one-word skid of the output stage sits after
+this merge point. This bounds its wait even when the transmit FIFO never runs
+empty (for example when ``lnk_tx_ready`` is high in only 85% of cycles). Snoop
+responses stay in acceptance order.
 
 Uncontended snoop latency. The response is registered at the pin (edge 0),
 compared against the table (edge 1), written into the snoop FIFO with its
@@ -267,28 +298,49 @@ access to ``bwp_regs`` in the core domain through a request level and an
 acknowledge level, each through a two-flop synchronizer. Address and data are
 held stable while the request is high.
 
+The core side's acknowledge, its read data and its request synchronizer are
+not cleared by a core reset. The acknowledge falls only after the request has
+fallen, and no access runs while the core is in reset, so a read that a core
+reset interrupts is answered either with the value read before the reset or,
+after the reset, with the value read then.
+
 ``bwp_regs`` also runs the quiet timer. After a core reset ``CTRL.ENABLE`` is
 0. Software programs ``QUIET_CYCLES``, the credit pools and the queues, and
 writes ``CTRL.ENABLE``. The quiet time of ``QUIET_CYCLES`` core cycles then
 starts, during which no grant is made, completions and credit returns are
 dropped and counted, and fabric write data beats are accepted and discarded.
-At its end the credit pools are loaded and grants begin. Because the registers
-are cleared by the core reset together with everything else, the quiet time
-always counts from a value that software wrote after the reset, never from a
-reset default.
+The message that the ``lnk_tx`` output register holds when the core reset
+reaches the link side is still sent when ``lnk_tx_ready`` takes it. The link
+side flags it to ``bwp_regs`` (``held_offer_n``, low from the reset until that
+transfer or a link reset) through a two-flop synchronizer whose reset value
+reads as a message held, and the quiet timer neither counts nor ends while the
+flag is set. So the quiet time ends ``QUIET_CYCLES`` core cycles after the
+later of the enable and that transfer, and the message's completion or credit
+return falls inside it. A link reset removes the message and clears the flag.
+At the end of the quiet time the credit pools are loaded and grants begin.
+Because the registers are cleared by the core reset, the quiet time always
+counts from a value that software wrote after the reset, never from a reset
+default.
 
-A link reset is seen in the core domain through its own reset synchronizer.
-While it is asserted, and until the sweep and the quiet time have ended, the
-egress writes nothing into the transmit FIFO and no grant is made. Once the
-response stage is empty, the tracker walks its sent map and answers every
-sent tag with a status 11 response, returning its credits and freeing the
-tag. The quiet time then runs from the end of the link reset. At its end each
-pool is loaded with its initial value less the credits held by requests still
-in the egress, so credits of posted writes lost in the reset come back.
+A link reset is seen in the core domain through its own synchronizer on
+``core_clk``, which asserts and releases at a ``core_clk`` edge. While it is
+asserted, and until the sweep and the quiet time have ended, the egress writes
+nothing into the transmit FIFO and no grant is made. Once the response stage
+is empty, the tracker walks its sent map and answers every sent tag with a
+status 11 response, returning its credits and freeing the tag. The quiet time
+then runs from the end of the link reset. At its end each pool is loaded with
+its initial value less the credits held by requests still in the egress, so
+credits of posted writes lost in the reset come back. A pool whose requests in
+the egress hold more than its initial value starts at zero and owes the rest,
+and only the requests that the link has credits for go (see Credits).
 
-Both FIFOs and the snoop FIFO are reset by either domain's reset, asserted
-asynchronously into both domains and released by each domain's own two-flop
-synchronizer, so both sides hold their pointers at zero together.
+Both FIFOs and the snoop FIFO are reset by either domain's reset. Each side
+takes its own domain's reset from that domain's synchronizer, which asserts at
+once and releases through two flops. It takes the other fast domain's reset
+from a synchronizer on its own clock that samples the pin as data, so that
+this copy asserts and releases at an edge of that clock, two or three cycles
+after the pin changes. A running domain therefore never sees the other
+domain's reset fall between its edges.
 
 Clocks and test
 ---------------
@@ -352,17 +404,24 @@ the 8-cycle reset of the interface description covers. The cfg domain is clocked
 and by ``scan_clk`` in test, through its own clock mux selected by
 ``scan_mode``.
 
-Each domain's reset synchronizer asserts asynchronously and releases through
-two flops. With ``scan_mode`` high the synchronizer is bypassed and the pin
-drives the domain reset directly, so the tester controls it. From release 1.1
-the bypass is an AND-OR gate, ``rst_in_n & scan_mode | released``, rather
-than a mux. The synchronizer's output holds the domain reset inactive
-through a change of ``scan_mode`` while both are released, and in test
-mode a low pin still reaches the domain at once, because it also clears
-the synchronizer. The 1.0 mux pulsed the reset low for about 60 ps when
-the select arrived after its inverse. Functional flops
-use synchronous reset, because the kit has no scan flop with an asynchronous
-reset.
+Each domain's own reset synchronizer asserts asynchronously and releases
+through two flops. With ``scan_mode`` high the synchronizer is bypassed and
+the pin drives the domain reset directly, so the tester controls it. From
+release 1.1 the bypass is an AND-OR gate, ``rst_in_n & scan_mode | released``,
+rather than a mux. The synchronizer's output holds the domain reset inactive
+through a change of ``scan_mode`` while both are released, and in test mode a
+low pin still reaches the domain at once, because it also clears the
+synchronizer. The 1.0 mux pulsed the reset low for about 60 ps when the select
+arrived after its inverse. Functional flops use synchronous reset, because the
+kit has no scan flop with an asynchronous reset.
+
+The core reset's copy on ``link_clk`` and the link reset's copy on
+``core_clk`` assert as well as release on that clock. Their flops have no
+clear, and their bypass is an OR-AND gate,
+``(rst_in_n | !scan_mode) & (released | scan_mode)``. In test mode the pin
+drives the domain directly, and with the pin and the synchronizer high each
+OR term keeps one input high, so a change of ``scan_mode`` does not pulse the
+copy.
 
 Scan chains hold at most 400 flops each and never mix domains. The 48 scan
 port pairs are shared out by flop count when the chains are stitched: at 12
@@ -458,9 +517,11 @@ From                   To                     Signals
 ``bwp_egress``         ``bwp_tracker``        tag allocation and entry write, sent marks
 ``bwp_egress``         ``bwp_snoop_match``    retire (match entry) at the transmit FIFO write
 ``bwp_egress``         ``bwp_credit``         pools of each request written into the transmit FIFO
+``bwp_credit``         ``bwp_egress``         per pool: requests held that the link has credits for, at least one and at least two
 ``bwp_async_fifo``     ``bwp_snoop_match``    transmit FIFO write index
 ``bwp_snoop_match``    ``bwp_snoop_fifo``     snoop response header and stamp
 ``bwp_resp``           ``bwp_credit``         credits returned per pool
 ``bwp_resp``           ``bwp_tracker``        lookup and free
+``bwp_snoop_fifo``     ``bwp_regs``           word held on ``lnk_tx`` through a core reset (link domain, synchronized in ``bwp_regs``)
 ``bwp_regs``           all                    configuration, ``grant_enable``, quiet, pool load
 =====================  =====================  ================================================================

@@ -221,16 +221,20 @@ Resets
 Each reset is asynchronous and active low, and must be held low for at
 least 8 cycles of every clock that it reaches (BAYBERRY-BWP interface,
 Resets). The clocks must run while a reset is asserted, so that each
-synchronizer releases its domain two cycles after the input rises. The
-effect of each reset alone is defined, so the chip may release them in any
-order. At power-up the chip should assert all three together. Software
-then programs the registers through the register port, which answers once
-both ``rst_cfg_n`` and ``rst_core_n`` are released, and writes
-``CTRL.ENABLE`` last. Grants begin once ``QUIET_CYCLES`` core cycles have
-passed after that write and any link reset sweep has ended. A sweep follows
-power-up when ``rst_link_n`` is still low as the core leaves reset, and ends
-about 1,030 core cycles after the core reset ends. If the link is still in
-reset at the write, the quiet time counts from the end of that reset.
+synchronizer releases its domain two cycles after the input rises and the
+copies that cross into the other fast domain assert. The effect of each reset
+alone is defined, so the chip may release them in any order. At power-up the
+chip should assert all three together. Software then programs the registers
+through the register port, which answers once both ``rst_cfg_n`` and
+``rst_core_n`` are released, and writes ``CTRL.ENABLE`` last. Grants begin
+once any link reset sweep has ended and ``QUIET_CYCLES`` core cycles have
+passed after that write, or after the CXL controller has taken the message
+that ``lnk_tx`` was offering at a core reset if that is later, so the quiet
+time needs to cover the controller's completion timeout only from that
+transfer. A sweep follows power-up when ``rst_link_n`` is still low as the
+core leaves reset, and ends about 1,030 core cycles after the core reset ends.
+If the link is still in reset at the write, the quiet time counts from the end
+of that reset.
 
 Constraints
 -----------

@@ -139,8 +139,8 @@ those that came from a counterexample name it.
 #. Stamp and link-side count are 7 bits, and a stamp is reached when
    (count − stamp) modulo 128 is below 32. A stamp can be up to 66 words ahead
    of the count (the 64 FIFO words, the macro output and the skid), and the
-   count passes a stamp by only the few words loaded while a new response
-   crosses into the link domain, so the two ranges stay apart. A window of
+   count never passes a stamp, because no word is loaded while the head
+   response is ready, so the two ranges stay apart. A window of
    half the modulus (reached below 64) takes 65 ahead as reached
    (counterexample 3). The snoop FIFO entry is 64 + 7 bits. No model run
    uses this compare. The passing message model run compares modulo 8, four
@@ -276,16 +276,16 @@ request path, an entry is claimed at edge 1, the write is granted at G ≥ 3 and
 written into the transmit FIFO about L + 7 cycles after G, where L is the
 fabric's write data latency. An entry therefore lives at least L + 9 cycles,
 33 at the interface's L = 24. One tenant with its two entries can send at most
-2 coherent writes per 33 cycles (about 3.5 GB/s), and the 32 entries allow at
-most 32 per 33 cycles even when all 16 tenants send writebacks evenly (55.9
-GB/s). At 17 to 20 tenants only 20 entries are used, so at most 20 per 33
-cycles. While a tenant's share is in use its ``fab_cache_ready`` bit is low,
-which also holds its CXL.cache reads. Full rate needs L + 9 ≤ 32, that is L of
-23 cycles or less with all 16 tenants sending evenly, so the workload run of
-R7 reaches 57.6 GB/s only if its writes are CXL.io writes or the fabric is
-that fast. A way out, not adopted here, is to free the entry at grant and let
-the snapshot also compare against the line addresses of the writes in the
-egress.
+2 coherent writes per 33 cycles (about 3.5 GB/s), and the 24 entries of the
+delivered block's twelve tenants allow at most 24 per 33 cycles even when all
+of them send writebacks evenly (about 0.73 a cycle, 41.9 GB/s). At 16 tenants
+all 32 entries are used, and at 17 to 20 tenants only 20. While a tenant's
+share is in use its ``fab_cache_ready`` bit is low, which also holds its
+CXL.cache reads. Full rate with twelve tenants sending evenly needs
+L + 9 ≤ 24, that is L of 15 cycles or less, so the workload run of R7 reaches
+57.6 GB/s only if its writes are CXL.io writes or the fabric is that fast. A way
+out, not adopted here, is to free the entry at grant and let the snapshot also
+compare against the line addresses of the writes in the egress.
 
 **Head-of-line waits.** Responses leave the pending buffer in order, so a
 response with an empty snapshot waits behind one whose writeback is slow. The
@@ -314,10 +314,13 @@ What the models leave out
   cycle (message model: free for tenant 0, rate zero for tenant 1).
 * The receive path. Completions return credits and tags directly, at once in
   the pipeline model and after any delay in the message model.
-* The pointer synchronizers and the skid buffer on ``lnk_tx``. The pipeline
-  model reads the transmit FIFO straight into the output register and the
-  core sees FIFO occupancy at once. The read stage is in the message model
-  only.
+* The pointer synchronizers, the readiness register of the head snoop
+  response and the skid buffer on ``lnk_tx``. The pipeline model reads the
+  transmit FIFO straight into the output register, takes a response in the
+  step in which its stamp is reached, and the core sees FIFO occupancy at
+  once. The read stage is in the message model only. The order of a response
+  against requests sent after its stamp is checked by the testbench only
+  (``snoop_stamp``).
 * The data property is vacuous in the message model, where one data credit
   allows one write between grant and completion. It is checked in the
   pipeline model with two data credits.

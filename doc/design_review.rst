@@ -10,7 +10,8 @@ eased.
 
 The last column names the bench run (``+test=NAME``), layout run or check
 that covers the finding. Its result is in the README's table and in
-``runs/``.
+``runs/``. Sign-off allows at most twelve bench runs, so some cases run at the
+end of another run, and each of them also runs alone under its own name.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +145,9 @@ that covers the finding. Its result is in the README's table and in
        FIFO has been read past the stamp, it takes the next link cycle ahead
        of requests.
      - ``snoop_order``: busy link with the 85% ready pattern and a bound on
-       the response's delay.
+       the response's delay, and the stamp cases (also ``snoop_stamp``
+       alone): one response and responses queued back to back behind a low
+       ``lnk_tx_ready``, none passed by a later request.
    * - S2
      - high
      - A granted writeback waits 20 cycles in the egress for its data. A
@@ -184,9 +187,87 @@ that covers the finding. Its result is in the README's table and in
        quiet time that protects the reset can be shorter than the link's
        completion timeout.
      - After a core reset no grant is made until software writes
-       ``CTRL.ENABLE``, and the quiet time counts from that write.
+       ``CTRL.ENABLE``, and the quiet time counts from that write, or from
+       when the link has taken the message offered at the reset if that is
+       later.
      - ``reset_core``: no grant before the write, and none until the
        programmed time has passed after it.
+
+Findings F1 to F5 are faults of the RTL's credit and reset handling, each
+shown failing by the first case or check of its last column before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - ``CREDIT_INIT0`` is lowered to 4, and a link reset comes while 32
+       granted posted writes wait in the egress for their data. The reload
+       of 4 less 32 is cut to 0 and the excess is forgotten, so all 32
+       writes go to the link on 4 credits. Every pool has the same gap.
+     - Each pool keeps an owed count. A reload below zero leaves the pool at
+       0 owing the rest, and returns repay the debt before the pool grows.
+       The egress sends a request only while the link has a credit for it
+       in every pool it needs.
+     - ``reset_link``: the case at its end (also ``credit_reset`` alone),
+       ``CREDIT_INIT`` lowered below the credits held in the egress, in all
+       four pools. The link model's credit check as a CXL receiver in every
+       run.
+   * - F2
+     - high
+     - ``lnk_tx_ready`` stays low through the quiet time after a core reset
+       while the link side offers the message that it held through the
+       reset. The quiet time ends first, so the held read and a new read
+       both carry tag 0 at the link, and a held posted write overdraws IO_P
+       by one.
+     - The link side flags the held message to the quiet timer, which
+       neither counts nor ends until the message has left.
+     - ``reset_core``: the case at its end (also ``held_word`` alone), a read
+       and a posted write held on ``lnk_tx`` through a core reset, and a
+       held message that a link reset removes.
+   * - F3
+     - high
+     - A link reset alone reaches the running core domain through a
+       synchronizer that the pin clears at once, so it falls between
+       ``core_clk`` edges. The sweep flags, the quiet timer and the
+       response stage can take it in different cycles, which can leave the
+       sweep unstarted while grants resume.
+     - The core domain takes ``rst_link_n`` through ``bwp_rst_cross``, two
+       flops that sample the pin as data with no clear, so the copy asserts
+       and releases at a ``core_clk`` edge. Its test bypass, an OR-AND gate,
+       does not pulse at a change of ``scan_mode``.
+     - ``make reset-reach`` on the synthesized netlist: in functional mode a
+       reset port may reach another domain only at the data pin of a
+       synchronizer's first stage. Sign-off's crossing check
+       (``crossings``).
+   * - F4
+     - high
+     - A core reset alone reaches the running link domain in the same way.
+       The enable of the ``lnk_tx_data`` and ``lnk_tx_valid`` registers and
+       the receive FIFO's write side behind ``lnk_rx_ready`` change between
+       ``link_clk`` edges, so the controller can take a word that mixes two
+       requests.
+     - The link domain takes ``rst_core_n`` through its own
+       ``bwp_rst_cross`` on ``link_clk``, as in F3.
+     - As F3.
+   * - F5
+     - medium
+     - A core reset starts while a read's acknowledge is crossing into
+       ``cfg_clk``. It clears the acknowledge and the read data, and the
+       requester takes 0x0000_0000 as the register's value.
+     - The acknowledge, the read data and the request synchronizer are left
+       out of the core reset. The acknowledge falls only after the request,
+       and no access runs in reset.
+     - ``reset_cfg``: the sweep at its end (also ``cfg_read_reset`` alone),
+       reads of ``ID`` and ``PARAMS`` with a core reset of 9 to 12 core
+       cycles starting 0 to 42 ns after ``cfg_req`` rises, in 0.35 ns
+       steps.
 
 Findings E1 to E3 concern the release 1.1 functional ECO. E3 was not
 found by a reading of the plan but by the routed netlist's OCC check,

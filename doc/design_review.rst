@@ -238,13 +238,13 @@ shown failing by the first case or check of its last column before its fix.
        ``core_clk`` edges. The sweep flags, the quiet timer and the
        response stage can take it in different cycles, which can leave the
        sweep unstarted while grants resume.
-     - The core domain takes ``rst_link_n`` through ``bwp_rst_cross``, two
-       flops that sample the pin as data with no clear, so the copy asserts
-       and releases at a ``core_clk`` edge. Its test bypass, an OR-AND gate,
+     - The core domain takes ``rst_link_n`` through ``bwp_rst_cross``, whose
+       first flop the pin clears and whose second flop samples it, so the
+       copy asserts and releases at a ``core_clk`` edge. Its test bypass, an OR-AND gate,
        does not pulse at a change of ``scan_mode``.
      - ``make reset-reach`` on the synthesized netlist: in functional mode a
-       reset port may reach another domain only at the data pin of a
-       synchronizer's first stage. Sign-off's crossing check
+       reset port may reach another domain only at the data or clear pin of
+       a synchronizer's first stage. Sign-off's crossing check
        (``crossings``).
    * - F4
      - high

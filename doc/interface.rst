@@ -430,16 +430,16 @@ only). While a domain is in reset, and until its reset synchronizer releases
 it two cycles after the input rises, no port behind it accepts a transfer and
 its valid outputs are low. A transfer can still take place at the first edge
 of a clock after the input falls, the edge that resets the logic behind the
-port. A reset reaches the other fast domain's side of the FIFOs two or three
-cycles of that clock after the input falls, so ``lnk_rx_ready`` falls by the
-fourth ``link_clk`` edge after ``rst_core_n`` falls.
+port. A reset reaches the other fast domain's side of the FIFOs at the first
+or second edge of that clock after the input falls, so ``lnk_rx_ready`` falls
+by the third ``link_clk`` edge after ``rst_core_n`` falls.
 
 ==================  ==================================================================================
 Reset alone         Effect
 ==================  ==================================================================================
 ``rst_core_n``      Clears every core-domain unit and empties both FIFOs and the snoop FIFO. The
                     registers return to their reset values, so ``CTRL.ENABLE`` is 0. The link side
-                    runs on until the reset reaches it through its synchronizer, two or three link
+                    runs on until the reset reaches it through its synchronizer, one or two link
                     cycles after ``rst_core_n`` falls, and every message that it sends in that time
                     is a whole request or snoop response that was waiting in the block. It then
                     finishes the message it is offering, whenever ``lnk_tx_ready`` takes it.
@@ -453,8 +453,8 @@ Reset alone         Effect
                     ``fab_wdata`` is accepted and discarded (the fabric must return the data of
                     every notice it took before the reset within that time). At its end the pools
                     are loaded from ``CREDIT_INIT``.
-``rst_link_n``      Clears the link-domain units and empties both FIFOs and the snoop FIFO. Two or
-                    three core cycles after ``rst_link_n`` falls, the core side stops writing the
+``rst_link_n``      Clears the link-domain units and empties both FIFOs and the snoop FIFO. One or
+                    two core cycles after ``rst_link_n`` falls, the core side stops writing the
                     transmit FIFO, and a cycle later it stops granting. Once the response stage is
                     empty, it answers every tag that had been sent to the link with a response of
                     status 11 and returns its credits. A quiet time of ``QUIET_CYCLES`` then runs

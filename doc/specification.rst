@@ -337,9 +337,10 @@ and only the requests that the link has credits for go (see Credits).
 Both FIFOs and the snoop FIFO are reset by either domain's reset. Each side
 takes its own domain's reset from that domain's synchronizer, which asserts at
 once and releases through two flops. It takes the other fast domain's reset
-from a synchronizer on its own clock that samples the pin as data, so that
-this copy asserts and releases at an edge of that clock, two or three cycles
-after the pin changes. A running domain therefore never sees the other
+from a synchronizer on its own clock whose first flop the pin clears and whose
+second flop samples the first, so that this copy asserts at the first or
+second edge of that clock after the pin falls and releases two edges after it
+rises. A running domain therefore never sees the other
 domain's reset fall between its edges.
 
 Clocks and test
@@ -406,18 +407,18 @@ and by ``scan_clk`` in test, through its own clock mux selected by
 
 Each domain's own reset synchronizer asserts asynchronously and releases
 through two flops. With ``scan_mode`` high the synchronizer is bypassed and
-the pin drives the domain reset directly, so the tester controls it. From
-release 1.1 the bypass is an AND-OR gate, ``rst_in_n & scan_mode | released``,
-rather than a mux. The synchronizer's output holds the domain reset inactive
-through a change of ``scan_mode`` while both are released, and in test mode a
-low pin still reaches the domain at once, because it also clears the
-synchronizer. The 1.0 mux pulsed the reset low for about 60 ps when the select
-arrived after its inverse. Functional flops use synchronous reset, because the
+the pin drives the domain reset directly, so the tester controls it. The
+bypass is an AND-OR gate, ``rst_in_n & scan_mode | released``, rather than a
+mux, which would pulse the reset low whenever the select arrived after its
+inverse. The synchronizer's output holds the domain reset inactive through a
+change of ``scan_mode`` while both are released, and in test mode a low pin
+still reaches the domain at once, because it also clears the synchronizer.
+Functional flops use synchronous reset, because the
 kit has no scan flop with an asynchronous reset.
 
 The core reset's copy on ``link_clk`` and the link reset's copy on
-``core_clk`` assert as well as release on that clock. Their flops have no
-clear, and their bypass is an OR-AND gate,
+``core_clk`` assert as well as release on that clock. Only their first flop
+has a clear, and their bypass is an OR-AND gate,
 ``(rst_in_n | !scan_mode) & (released | scan_mode)``. In test mode the pin
 drives the domain directly, and with the pin and the synchronizer high each
 OR term keeps one input high, so a change of ``scan_mode`` does not pulse the

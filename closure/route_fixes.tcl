@@ -1,19 +1,28 @@
-# Router markers at a macro's pin edge, cleared on the routed database
+# Two fixes on the routed database, before the ECO stage
 #
-# The east macros have all their pins on one side edge, a pin on every M4
-# track, and their own M4 supply rails start 24 nm inside that edge. Where
-# the detailed route reaches such a pin from an M5 wire that runs over the
-# macro's edge, the via's M4 enclosure reaches the rail and breaks the
-# spacing rules. For each macro with markers at its pin edge, an M5 routing
-# obstruction over the edge makes the router reach the pins on M4 from
-# outside, and the macro's pin nets are routed again. Other wires and every
-# cell stay as they are. The stage writes the routed database back under
-# its own name, because the ECO stage after it opens that name; the
-# router's own result is kept as route_detailed.odb.
+# Clock inverters off clock nets: timing repair before the route may put a
+# kit clock inverter (CKINVDC) on a data path, and the hand-off's scan chain
+# trace passes only plain buffers and inverters, so such a cell on a scan
+# path stops it. Each is replaced in place by the strongest plain inverter
+# of its Vt that fits its footprint, and its nets are routed again.
+#
+# Router markers at a macro's pin edge: the east macros have all their pins
+# on one side edge, a pin on every M4 track, and their own M4 supply rails
+# start 24 nm inside that edge. Where the detailed route reaches such a pin
+# from an M5 wire that runs over the macro's edge, the via's M4 enclosure
+# reaches the rail and breaks the spacing rules. For each macro with markers
+# at its pin edge, an M5 routing obstruction over the edge makes the router
+# reach the pins on M4 from outside, and the macro's pin nets are routed
+# again.
+#
+# Other wires and every other cell stay as they are. The stage writes the
+# routed database back under its own name, because the ECO stage after it
+# opens that name; the router's own result is kept as route_detailed.odb.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 open_stage route {slow fast} 1
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -36,6 +45,48 @@ proc count_markers {report} {
   return $count
 }
 
+# clock inverters off clock nets
+# The incremental global route starts before the first edit.
+global_route -start_incremental
+set nets [dict create]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^CKINVDCx[0-9p]+_ASAP7_75t_(\w+)$} $master all vt]} {
+    continue
+  }
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {$clock} {
+    continue
+  }
+  set width [[$inst getMaster] getWidth]
+  set choice {}
+  foreach drive {1 2 3 4 5 6 8 11 13} {
+    set candidate [$db findMaster INVx${drive}_ASAP7_75t_$vt]
+    if {$candidate ne "NULL" && [$candidate getWidth] <= $width} {
+      set choice $candidate
+    }
+  }
+  if {$choice eq {}} {
+    error "route fixes: no plain inverter fits [$inst getName] ($master)"
+  }
+  $inst swapMaster $choice
+  incr swapped
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $net 1
+    }
+  }
+}
+puts "inverters: $swapped clock inverters on data nets replaced by plain inverters"
+
 # marker windows
 set windows {}
 set file [open $report]
@@ -47,10 +98,6 @@ foreach line [split [read $file] \n] {
 }
 close $file
 puts "markers: [llength $windows] in the detailed route"
-if {[llength $windows] == 0} {
-  puts "markers: none, the routed database stays as it is"
-  exit 0
-}
 
 # macros with markers at their pin edge
 # A macro's pin edge is the side edge that its pins lie on.
@@ -89,14 +136,14 @@ foreach inst [$block getInsts] {
 if {$matched < [llength $windows]} {
   puts "markers: [expr {[llength $windows] - $matched}] lie at no macro pin edge and are left to the ECO stage"
 }
-if {[llength $macros] == 0} {
+if {[llength $macros] == 0 && [dict size $nets] == 0} {
+  puts "route fixes: none, the routed database stays as it is"
   exit 0
 }
 file copy -force $layout_dir/route.odb $layout_dir/route_detailed.odb
 file copy -force $report $layout_dir/route_detailed.drc.rpt
 
-# pin nets routed again
-set nets [dict create]
+# nets routed again
 foreach inst $macros {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -105,13 +152,12 @@ foreach inst $macros {
     }
   }
 }
-global_route -start_incremental
 foreach net [dict keys $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "markers: [dict size $nets] pin nets routed again"
+puts "route fixes: [dict size $nets] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
 puts "markers: [count_markers $report] left after the stage"

@@ -13,7 +13,7 @@ $(LAYOUT_DIR)/route_fixes.done: $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route_fixe
 	@echo "layout: route fixes"
 	@$(PNR) closure/route_fixes.tcl > $(LAYOUT_DIR)/route_fixes.log 2>&1 || \
 	  { tail -30 $(LAYOUT_DIR)/route_fixes.log; exit 1; }
-	@grep -E '^(inverters|markers|route fixes):' $(LAYOUT_DIR)/route_fixes.log
+	@grep -E '^(inverters|markers|route fixes|slew):' $(LAYOUT_DIR)/route_fixes.log
 	@touch $@
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/route_fixes.done

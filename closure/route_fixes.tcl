@@ -1,4 +1,4 @@
-# Two fixes on the routed database, before the ECO stage
+# Three fixes on the routed database, before the ECO stage
 #
 # Clock inverters off clock nets: timing repair before the route may put a
 # kit clock inverter (CKINVDC) on a data path, and the hand-off's scan chain
@@ -14,6 +14,12 @@
 # at its pin edge, an M5 routing obstruction over the edge makes the router
 # reach the pins on M4 from outside, and the macro's pin nets are routed
 # again.
+#
+# Slew on the scan_mode and scan_en trees: every mode's case analysis holds
+# both inputs constant, so the layout's timer gives their nets no slew and
+# its repair leaves them, while sign-off limits their slew as on any net. The
+# design is repaired once more with that case analysis taken off, on
+# extracted parasitics, and only the new and resized cells move.
 #
 # Other wires and every other cell stay as they are. The stage writes the
 # routed database back under its own name, because the ECO stage after it
@@ -136,10 +142,6 @@ foreach inst [$block getInsts] {
 if {$matched < [llength $windows]} {
   puts "markers: [expr {[llength $windows] - $matched}] lie at no macro pin edge and are left to the ECO stage"
 }
-if {[llength $macros] == 0 && [dict size $nets] == 0} {
-  puts "route fixes: none, the routed database stays as it is"
-  exit 0
-}
 file copy -force $layout_dir/route.odb $layout_dir/route_detailed.odb
 file copy -force $report $layout_dir/route_detailed.drc.rpt
 
@@ -152,13 +154,74 @@ foreach inst $macros {
     }
   }
 }
-foreach net [dict keys $nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc route_again {nets report} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route fixes: [llength $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  puts "markers: [count_markers $report] left"
+}
+if {[dict size $nets] > 0} {
+  route_again [dict keys $nets] $report
+} else {
+  global_route -end_incremental
+}
+
+# slew on the scan_mode and scan_en trees
+# Extraction needs every net closed, so markers left above stop the stage here.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $layout_dir/route_fixes.spef
+read_parasitics $layout_dir/route_fixes.spef
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+set_mode func
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before $inst [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst] && [dict get $before $inst] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-puts "route fixes: [dict size $nets] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-puts "markers: [count_markers $report] left after the stage"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst] && [dict get $before $inst] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $net 1
+    }
+  }
+}
+puts "slew: $changed cells added or resized with the case analysis of scan_mode and scan_en off"
+if {$changed > 0} {
+  route_again [dict keys $touched] $report
+} else {
+  global_route -end_incremental
+}
+check_placement -verbose
 save_stage route

@@ -45,7 +45,9 @@ foreach name {u_occ_core.u_gate.u_icg u_occ_core.u_mux.u_ao u_occ_link.u_gate.u_
   }
 }
 
-synthesize -stages $out/stages
+# The higher effort takes about 1.5% off the cells' area, which keeps the outline that the
+# floorplan sizes at 52% utilization within the specification's die area.
+synthesize -effort high -stages $out/stages
 
 report_results > $out/results.rpt
 report_cell_usage > $out/cell_usage.rpt

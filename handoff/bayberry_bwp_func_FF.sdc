@@ -17,7 +17,7 @@ create_clock -name cfg_clk -period 5000.0000 [get_ports {cfg_clk}]
 set_clock_uncertainty -setup 150.0000 cfg_clk
 set_clock_uncertainty -hold 8.0000 cfg_clk
 set_propagated_clock [get_clocks {cfg_clk}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.write_data[17]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.cfg_rdata[5]$_DFFE_PP_/CLK}] [get_ports {\
   cfg_addr[0] cfg_addr[1] cfg_addr[2] cfg_addr[3] cfg_addr[4] cfg_addr[5] cfg_addr[6] cfg_addr[7]\
   cfg_addr[8] cfg_addr[9] cfg_addr[10] cfg_addr[11] cfg_addr[12] cfg_addr[13] cfg_addr[14] cfg_addr[15]\
   cfg_req cfg_wdata[0] cfg_wdata[1] cfg_wdata[2] cfg_wdata[3] cfg_wdata[4] cfg_wdata[5] cfg_wdata[6]\
@@ -26,7 +26,7 @@ set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_
   cfg_wdata[23] cfg_wdata[24] cfg_wdata[25] cfg_wdata[26] cfg_wdata[27] cfg_wdata[28] cfg_wdata[29] cfg_wdata[30]\
   cfg_wdata[31] cfg_we\
 }]
-set_input_delay 2500.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.write_data[17]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 2500.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.cfg_rdata[5]$_DFFE_PP_/CLK}] [get_ports {\
   cfg_addr[0] cfg_addr[1] cfg_addr[2] cfg_addr[3] cfg_addr[4] cfg_addr[5] cfg_addr[6] cfg_addr[7]\
   cfg_addr[8] cfg_addr[9] cfg_addr[10] cfg_addr[11] cfg_addr[12] cfg_addr[13] cfg_addr[14] cfg_addr[15]\
   cfg_req cfg_wdata[0] cfg_wdata[1] cfg_wdata[2] cfg_wdata[3] cfg_wdata[4] cfg_wdata[5] cfg_wdata[6]\
@@ -35,7 +35,7 @@ set_input_delay 2500.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -referen
   cfg_wdata[23] cfg_wdata[24] cfg_wdata[25] cfg_wdata[26] cfg_wdata[27] cfg_wdata[28] cfg_wdata[29] cfg_wdata[30]\
   cfg_wdata[31] cfg_we\
 }]
-set_input_delay 40.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quota.bucket[159]$_SDFFE_PP0P_/CLK}] [get_ports {\
+set_input_delay 40.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs.burst_plus_one[201]$_SDFFE_PP0P_/CLK}] [get_ports {\
   fab_cache_hdr[0] fab_cache_hdr[1] fab_cache_hdr[2] fab_cache_hdr[3] fab_cache_hdr[4] fab_cache_hdr[5] fab_cache_hdr[6] fab_cache_hdr[7]\
   fab_cache_hdr[8] fab_cache_hdr[9] fab_cache_hdr[10] fab_cache_hdr[11] fab_cache_hdr[12] fab_cache_hdr[13] fab_cache_hdr[14] fab_cache_hdr[15]\
   fab_cache_hdr[16] fab_cache_hdr[17] fab_cache_hdr[18] fab_cache_hdr[19] fab_cache_hdr[20] fab_cache_hdr[21] fab_cache_hdr[22] fab_cache_hdr[23]\
@@ -126,7 +126,7 @@ set_input_delay 40.0000 -clock [get_clocks {core_clk}] -min -add_delay -referenc
   fab_wdata[500] fab_wdata[501] fab_wdata[502] fab_wdata[503] fab_wdata[504] fab_wdata[505] fab_wdata[506] fab_wdata[507]\
   fab_wdata[508] fab_wdata[509] fab_wdata[510] fab_wdata[511] fab_wdata_valid fab_wgnt_ready\
 }]
-set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quota.bucket[159]$_SDFFE_PP0P_/CLK}] [get_ports {\
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs.burst_plus_one[201]$_SDFFE_PP0P_/CLK}] [get_ports {\
   fab_cache_hdr[0] fab_cache_hdr[1] fab_cache_hdr[2] fab_cache_hdr[3] fab_cache_hdr[4] fab_cache_hdr[5] fab_cache_hdr[6] fab_cache_hdr[7]\
   fab_cache_hdr[8] fab_cache_hdr[9] fab_cache_hdr[10] fab_cache_hdr[11] fab_cache_hdr[12] fab_cache_hdr[13] fab_cache_hdr[14] fab_cache_hdr[15]\
   fab_cache_hdr[16] fab_cache_hdr[17] fab_cache_hdr[18] fab_cache_hdr[19] fab_cache_hdr[20] fab_cache_hdr[21] fab_cache_hdr[22] fab_cache_hdr[23]\
@@ -217,7 +217,7 @@ set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -referen
   fab_wdata[500] fab_wdata[501] fab_wdata[502] fab_wdata[503] fab_wdata[504] fab_wdata[505] fab_wdata[506] fab_wdata[507]\
   fab_wdata[508] fab_wdata[509] fab_wdata[510] fab_wdata[511] fab_wdata_valid fab_wgnt_ready\
 }]
-set_input_delay 40.0000 -clock [get_clocks {link_clk}] -min -add_delay -reference_pin [get_pins {u_rx_fifo.g_input_reg.in_data[133]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 40.0000 -clock [get_clocks {link_clk}] -min -add_delay -reference_pin [get_pins {u_snoop_fifo.lnk_tx_data[343]$_DFFE_PP_/CLK}] [get_ports {\
   lnk_rx_data[0] lnk_rx_data[1] lnk_rx_data[2] lnk_rx_data[3] lnk_rx_data[4] lnk_rx_data[5] lnk_rx_data[6] lnk_rx_data[7]\
   lnk_rx_data[8] lnk_rx_data[9] lnk_rx_data[10] lnk_rx_data[11] lnk_rx_data[12] lnk_rx_data[13] lnk_rx_data[14] lnk_rx_data[15]\
   lnk_rx_data[16] lnk_rx_data[17] lnk_rx_data[18] lnk_rx_data[19] lnk_rx_data[20] lnk_rx_data[21] lnk_rx_data[22] lnk_rx_data[23]\
@@ -292,7 +292,7 @@ set_input_delay 40.0000 -clock [get_clocks {link_clk}] -min -add_delay -referenc
   lnk_rx_data[568] lnk_rx_data[569] lnk_rx_data[570] lnk_rx_data[571] lnk_rx_data[572] lnk_rx_data[573] lnk_rx_data[574] lnk_rx_data[575]\
   lnk_rx_valid lnk_tx_ready\
 }]
-set_input_delay 400.0000 -clock [get_clocks {link_clk}] -max -add_delay -reference_pin [get_pins {u_rx_fifo.g_input_reg.in_data[133]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 400.0000 -clock [get_clocks {link_clk}] -max -add_delay -reference_pin [get_pins {u_snoop_fifo.lnk_tx_data[343]$_DFFE_PP_/CLK}] [get_ports {\
   lnk_rx_data[0] lnk_rx_data[1] lnk_rx_data[2] lnk_rx_data[3] lnk_rx_data[4] lnk_rx_data[5] lnk_rx_data[6] lnk_rx_data[7]\
   lnk_rx_data[8] lnk_rx_data[9] lnk_rx_data[10] lnk_rx_data[11] lnk_rx_data[12] lnk_rx_data[13] lnk_rx_data[14] lnk_rx_data[15]\
   lnk_rx_data[16] lnk_rx_data[17] lnk_rx_data[18] lnk_rx_data[19] lnk_rx_data[20] lnk_rx_data[21] lnk_rx_data[22] lnk_rx_data[23]\
@@ -385,21 +385,21 @@ set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -refere
   scan_in[39] scan_in[40] scan_in[41] scan_in[42] scan_in[43] scan_in[44] scan_in[45] scan_in[46]\
   scan_in[47] scan_mode\
 }]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.write_data[17]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.cfg_rdata[5]$_DFFE_PP_/CLK}] [get_ports {\
   cfg_ack cfg_rdata[0] cfg_rdata[1] cfg_rdata[2] cfg_rdata[3] cfg_rdata[4] cfg_rdata[5] cfg_rdata[6]\
   cfg_rdata[7] cfg_rdata[8] cfg_rdata[9] cfg_rdata[10] cfg_rdata[11] cfg_rdata[12] cfg_rdata[13] cfg_rdata[14]\
   cfg_rdata[15] cfg_rdata[16] cfg_rdata[17] cfg_rdata[18] cfg_rdata[19] cfg_rdata[20] cfg_rdata[21] cfg_rdata[22]\
   cfg_rdata[23] cfg_rdata[24] cfg_rdata[25] cfg_rdata[26] cfg_rdata[27] cfg_rdata[28] cfg_rdata[29] cfg_rdata[30]\
   cfg_rdata[31]\
 }]
-set_output_delay 2500.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.write_data[17]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 2500.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.cfg_rdata[5]$_DFFE_PP_/CLK}] [get_ports {\
   cfg_ack cfg_rdata[0] cfg_rdata[1] cfg_rdata[2] cfg_rdata[3] cfg_rdata[4] cfg_rdata[5] cfg_rdata[6]\
   cfg_rdata[7] cfg_rdata[8] cfg_rdata[9] cfg_rdata[10] cfg_rdata[11] cfg_rdata[12] cfg_rdata[13] cfg_rdata[14]\
   cfg_rdata[15] cfg_rdata[16] cfg_rdata[17] cfg_rdata[18] cfg_rdata[19] cfg_rdata[20] cfg_rdata[21] cfg_rdata[22]\
   cfg_rdata[23] cfg_rdata[24] cfg_rdata[25] cfg_rdata[26] cfg_rdata[27] cfg_rdata[28] cfg_rdata[29] cfg_rdata[30]\
   cfg_rdata[31]\
 }]
-set_output_delay -40.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quota.bucket[159]$_SDFFE_PP0P_/CLK}] [get_ports {\
+set_output_delay -40.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs.burst_plus_one[201]$_SDFFE_PP0P_/CLK}] [get_ports {\
   fab_cache_ready[0] fab_cache_ready[1] fab_cache_ready[2] fab_cache_ready[3] fab_cache_ready[4] fab_cache_ready[5] fab_cache_ready[6] fab_cache_ready[7]\
   fab_cache_ready[8] fab_cache_ready[9] fab_cache_ready[10] fab_cache_ready[11] fab_io_ready[0] fab_io_ready[1] fab_io_ready[2] fab_io_ready[3]\
   fab_io_ready[4] fab_io_ready[5] fab_io_ready[6] fab_io_ready[7] fab_io_ready[8] fab_io_ready[9] fab_io_ready[10] fab_io_ready[11]\
@@ -479,7 +479,7 @@ set_output_delay -40.0000 -clock [get_clocks {core_clk}] -min -add_delay -refere
   fab_wgnt_id[5] fab_wgnt_id[6] fab_wgnt_id[7] fab_wgnt_id[8] fab_wgnt_id[9] fab_wgnt_id[10] fab_wgnt_id[11] fab_wgnt_id[12]\
   fab_wgnt_id[13] fab_wgnt_id[14] fab_wgnt_id[15] fab_wgnt_valid\
 }]
-set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quota.bucket[159]$_SDFFE_PP0P_/CLK}] [get_ports {\
+set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs.burst_plus_one[201]$_SDFFE_PP0P_/CLK}] [get_ports {\
   fab_cache_ready[0] fab_cache_ready[1] fab_cache_ready[2] fab_cache_ready[3] fab_cache_ready[4] fab_cache_ready[5] fab_cache_ready[6] fab_cache_ready[7]\
   fab_cache_ready[8] fab_cache_ready[9] fab_cache_ready[10] fab_cache_ready[11] fab_io_ready[0] fab_io_ready[1] fab_io_ready[2] fab_io_ready[3]\
   fab_io_ready[4] fab_io_ready[5] fab_io_ready[6] fab_io_ready[7] fab_io_ready[8] fab_io_ready[9] fab_io_ready[10] fab_io_ready[11]\
@@ -559,7 +559,7 @@ set_output_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -refere
   fab_wgnt_id[5] fab_wgnt_id[6] fab_wgnt_id[7] fab_wgnt_id[8] fab_wgnt_id[9] fab_wgnt_id[10] fab_wgnt_id[11] fab_wgnt_id[12]\
   fab_wgnt_id[13] fab_wgnt_id[14] fab_wgnt_id[15] fab_wgnt_valid\
 }]
-set_output_delay 0.0000 -clock [get_clocks {link_clk}] -min -add_delay -reference_pin [get_pins {u_rx_fifo.g_input_reg.in_data[133]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 0.0000 -clock [get_clocks {link_clk}] -min -add_delay -reference_pin [get_pins {u_snoop_fifo.lnk_tx_data[343]$_DFFE_PP_/CLK}] [get_ports {\
   lnk_rx_ready lnk_tx_data[0] lnk_tx_data[1] lnk_tx_data[2] lnk_tx_data[3] lnk_tx_data[4] lnk_tx_data[5] lnk_tx_data[6]\
   lnk_tx_data[7] lnk_tx_data[8] lnk_tx_data[9] lnk_tx_data[10] lnk_tx_data[11] lnk_tx_data[12] lnk_tx_data[13] lnk_tx_data[14]\
   lnk_tx_data[15] lnk_tx_data[16] lnk_tx_data[17] lnk_tx_data[18] lnk_tx_data[19] lnk_tx_data[20] lnk_tx_data[21] lnk_tx_data[22]\
@@ -634,7 +634,7 @@ set_output_delay 0.0000 -clock [get_clocks {link_clk}] -min -add_delay -referenc
   lnk_tx_data[567] lnk_tx_data[568] lnk_tx_data[569] lnk_tx_data[570] lnk_tx_data[571] lnk_tx_data[572] lnk_tx_data[573] lnk_tx_data[574]\
   lnk_tx_data[575] lnk_tx_valid\
 }]
-set_output_delay 400.0000 -clock [get_clocks {link_clk}] -max -add_delay -reference_pin [get_pins {u_rx_fifo.g_input_reg.in_data[133]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 400.0000 -clock [get_clocks {link_clk}] -max -add_delay -reference_pin [get_pins {u_snoop_fifo.lnk_tx_data[343]$_DFFE_PP_/CLK}] [get_ports {\
   lnk_rx_ready lnk_tx_data[0] lnk_tx_data[1] lnk_tx_data[2] lnk_tx_data[3] lnk_tx_data[4] lnk_tx_data[5] lnk_tx_data[6]\
   lnk_tx_data[7] lnk_tx_data[8] lnk_tx_data[9] lnk_tx_data[10] lnk_tx_data[11] lnk_tx_data[12] lnk_tx_data[13] lnk_tx_data[14]\
   lnk_tx_data[15] lnk_tx_data[16] lnk_tx_data[17] lnk_tx_data[18] lnk_tx_data[19] lnk_tx_data[20] lnk_tx_data[21] lnk_tx_data[22]\

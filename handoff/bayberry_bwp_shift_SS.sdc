@@ -13,7 +13,7 @@ create_clock -name scan_clk -period 10000.0000 [get_ports {scan_clk}]
 set_clock_uncertainty -setup 300.0000 scan_clk
 set_clock_uncertainty -hold 8.0000 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.skid_data[81]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_snoop_fifo.entries[483]$_DFFE_PP_/CLK}] [get_ports {\
   cfg_addr[0] cfg_addr[1] cfg_addr[2] cfg_addr[3] cfg_addr[4] cfg_addr[5] cfg_addr[6] cfg_addr[7]\
   cfg_addr[8] cfg_addr[9] cfg_addr[10] cfg_addr[11] cfg_addr[12] cfg_addr[13] cfg_addr[14] cfg_addr[15]\
   cfg_clk cfg_req cfg_wdata[0] cfg_wdata[1] cfg_wdata[2] cfg_wdata[3] cfg_wdata[4] cfg_wdata[5]\
@@ -189,7 +189,7 @@ set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference
   scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40]\
   scan_in[41] scan_in[42] scan_in[43] scan_in[44] scan_in[45] scan_in[46] scan_in[47] scan_mode\
 }]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.skid_data[81]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_snoop_fifo.entries[483]$_DFFE_PP_/CLK}] [get_ports {\
   cfg_addr[0] cfg_addr[1] cfg_addr[2] cfg_addr[3] cfg_addr[4] cfg_addr[5] cfg_addr[6] cfg_addr[7]\
   cfg_addr[8] cfg_addr[9] cfg_addr[10] cfg_addr[11] cfg_addr[12] cfg_addr[13] cfg_addr[14] cfg_addr[15]\
   cfg_clk cfg_req cfg_wdata[0] cfg_wdata[1] cfg_wdata[2] cfg_wdata[3] cfg_wdata[4] cfg_wdata[5]\
@@ -365,7 +365,7 @@ set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -refere
   scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40]\
   scan_in[41] scan_in[42] scan_in[43] scan_in[44] scan_in[45] scan_in[46] scan_in[47] scan_mode\
 }]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.skid_data[81]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_snoop_fifo.entries[483]$_DFFE_PP_/CLK}] [get_ports {\
   cfg_ack cfg_rdata[0] cfg_rdata[1] cfg_rdata[2] cfg_rdata[3] cfg_rdata[4] cfg_rdata[5] cfg_rdata[6]\
   cfg_rdata[7] cfg_rdata[8] cfg_rdata[9] cfg_rdata[10] cfg_rdata[11] cfg_rdata[12] cfg_rdata[13] cfg_rdata[14]\
   cfg_rdata[15] cfg_rdata[16] cfg_rdata[17] cfg_rdata[18] cfg_rdata[19] cfg_rdata[20] cfg_rdata[21] cfg_rdata[22]\
@@ -527,7 +527,7 @@ set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -referenc
   scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40]\
   scan_out[41] scan_out[42] scan_out[43] scan_out[44] scan_out[45] scan_out[46] scan_out[47]\
 }]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.skid_data[81]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_snoop_fifo.entries[483]$_DFFE_PP_/CLK}] [get_ports {\
   cfg_ack cfg_rdata[0] cfg_rdata[1] cfg_rdata[2] cfg_rdata[3] cfg_rdata[4] cfg_rdata[5] cfg_rdata[6]\
   cfg_rdata[7] cfg_rdata[8] cfg_rdata[9] cfg_rdata[10] cfg_rdata[11] cfg_rdata[12] cfg_rdata[13] cfg_rdata[14]\
   cfg_rdata[15] cfg_rdata[16] cfg_rdata[17] cfg_rdata[18] cfg_rdata[19] cfg_rdata[20] cfg_rdata[21] cfg_rdata[22]\

@@ -49,6 +49,11 @@ R36  1c7a7ef  base            -       -        -        -         -        89,23
 R37  b2c8ec3  recovery GDS    +53.9   0        +9.7     -         0        87,773  12,219  1.2 stage, run 7 of 7
 R38  b2c8ec3  sign-off        +60.0   -        +9.1     -         0        87,773  12,219  whole sign-off of 1.2, FAIL
 R39  263e438  sign-off        +59.5   -        +9.3     -         0        88,009  12,252  dev build, FAIL
+R40  e86b48c  GDS             +88.2   0        +11.2    0         0        88,351  -       1.1 RTL from synthesis
+R41  5696f3e  GDS             +106.8  0        +11.5    0         0        89,627  -       mended RTL, route fixes
+R42  7590a1d  sign-off        +118.7  -        +9.4     -         0        89,627  12,403  whole sign-off of R41, FAIL
+R43  ff97399  GDS             +106.8  0        +11.6    0         0        89,628  -       slew stage; electrical passes
+R44  ce1dd24  GDS             +89.1   0        +10.0    0         0        86,669  -       high-effort synthesis
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;

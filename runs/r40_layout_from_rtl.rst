@@ -42,7 +42,7 @@ Fix
 ---
 
 A stage between the detailed route and the ECO stage,
-``closure/route_markers.tcl``, puts an M5 routing obstruction over the pin
+``closure/route_markers.tcl`` (now part of ``closure/route_fixes.tcl``), puts an M5 routing obstruction over the pin
 edge of each macro with markers there (0.06 um outside to 0.2 um inside)
 and routes that macro's pin nets again. Without markers at a pin edge it
 changes nothing. The layout scripts of 1.0 stay as they are, so the stage
@@ -62,4 +62,6 @@ cells, final           -                    88,351 (SLVT 3.1%)
 =====================  ===================  ===================
 
 Timing is the ECO stage's own, on its extracted parasitics. The other
-stages were not changed. R41 is the sign-off of this layout.
+stages were not changed. A sign-off of this layout was started, and stopped
+when the mended RTL was merged under it; the checks that had passed by then
+(placement, structure, design, grid, LVS, rtl) are not counted.

@@ -6,7 +6,8 @@ CHECK_LAYOUT ?= $(LAYOUT_DIR)
 # Bench files of the OCC, OCC gate and reset checks. The files under tests/
 # are those of the first release, kept as they are; the changes that the
 # synchronized test entry of the OCCs and reset synchronizers brought are
-# eco/tests.patch, which make applies to a copy.
+# eco/tests.patch, and those for the bypass gates of the reset copies are
+# tests/reset_copies.patch, which make applies to a copy in that order.
 TESTS_SRC := $(BUILD)/tests_src
 CHECK_TESTS ?= $(TESTS_SRC)/tests
 
@@ -20,6 +21,7 @@ $(TESTS_SRC)/patched: $(TESTS_SRC)/inputs.md5
 	rm -rf $(TESTS_SRC)/tests $@
 	cp -r tests $(TESTS_SRC)/
 	patch -s -p1 -d $(TESTS_SRC) -i $(CURDIR)/eco/tests.patch
+	patch -s -p1 -d $(TESTS_SRC) -i $(CURDIR)/tests/reset_copies.patch
 	touch $@
 CHECK_NAME = $(notdir $(CHECK_LAYOUT))
 KIT_VERILOG = $(PLATFORM_DIR)/verilog/stdcell

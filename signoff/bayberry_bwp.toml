@@ -80,7 +80,7 @@ reason = "register access and read data, held stable while the synchronized requ
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "asynchronous resets: each clears its own domain's two-flop reset synchronizer at once and is released through it; rst_core_n on link_clk and rst_link_n on core_clk are sampled as data by a two-flop synchronizer with no asynchronous clear, so those copies assert and release on the clock that sees them"
+reason = "asynchronous resets: each clears its own domain's two-flop reset synchronizer at once and is released through it; rst_core_n on link_clk and rst_link_n on core_clk clear only the first flop of a two-flop synchronizer whose second flop has no clear, so those copies assert and release on the clock that sees them"
 
 [[crossing]]
 scheme = "other"

@@ -44,6 +44,19 @@ proc move_pin {lines name dx dy} {
   return $result
 }
 
+# The lower edge of a pin's first rectangle, in um.
+proc pin_bottom {lines name} {
+  set inside 0
+  foreach line $lines {
+    if {[string trim $line] eq "PIN $name"} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*RECT\s+\S+ (\S+) \S+ \S+ ;} $line -> y0]} {
+      return $y0
+    }
+  }
+  error "make_case: no pin $name in the abstract"
+}
+
 switch $case {
   moved_pin {
     # one link bit 1 um to the east, past its neighbours
@@ -52,16 +65,20 @@ switch $case {
     }
   }
   wrong_edge {
-    # the register port's acknowledge from the north edge to the south edge
+    # the register port's acknowledge from the north edge down to the south edge
     spoil bayberry_bwp.lef {
-      move_pin $lines cfg_ack 0.0 -106.026
+      set north [pin_bottom $lines cfg_ack]
+      move_pin $lines cfg_ack 0.0 [expr {-$north}]
     }
   }
   changed_outline {
     # the outline 4 um taller than the layout
     spoil bayberry_bwp.lef {
       lmap line $lines {
-        regsub {^(\s*SIZE \S+ BY) (\S+) ;} $line {\1 110.11 ;}
+        if {[regexp {^(\s*SIZE \S+ BY) (\S+) ;} $line -> head height]} {
+          set line [format "%s %.3f ;" $head [expr {$height + 4.0}]]
+        }
+        set line
       }
     }
   }

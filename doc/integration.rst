@@ -353,19 +353,18 @@ any one port (SS: a link and a fabric input, on hold). ``make
 accept-cases`` makes five bad views in ``tests/cases/accept``: a link pin
 moved by 1 um, the register port's acknowledge moved to the south edge, the
 outline 4 um taller, a scan output left out of the abstract, and 20 ps more
-setup on one fabric input in the SS model. The run failed on each with the
-message that the cases list gives on release 1.0's views (R15); R45 did not
-run the cases.
+setup on one fabric input in the SS model. The acceptance run failed on each
+with the message that the cases list gives, on R44's views after R45.
 
 Known limits
 ------------
 
-* R45 did not sign the block off: one check, the gate-level runs, failed.
-  The routed netlist, the one in the views, passed all twelve bench tests
-  from each of its four start states. The synthesized netlist failed all
-  twelve from one of its three random power-up states (seed 2), each at
-  64.8 ns, where the bench's link returned a posted credit while the bench
-  counted none outstanding, and passed them from the other three.
+* The block is signed off by the release run R46 (SIGNOFF PASS, 30
+  checks), which runs every check of the whole sign-off. In R45 the
+  synthesized netlist failed its twelve gate-level runs from one random
+  power-up state, where the bench's link model took two words before the
+  link reset was first released; the bench was mended, and in R46 both
+  netlists passed all 24 runs.
 * The worst hold slack at sign-off is +9.4 ps (R45), at FF in shift, from
   the input ``fab_io_hdr[11]``. In shift every input is a tester input with
   a hold budget of 0 ns, and the block meets it only through the hold

@@ -54,6 +54,8 @@ R41  5696f3e  GDS             +106.8  0        +11.5    0         0        89,62
 R42  7590a1d  sign-off        +118.7  -        +9.4     -         0        89,627  12,403  whole sign-off of R41, FAIL
 R43  ff97399  GDS             +106.8  0        +11.6    0         0        89,628  -       slew stage; electrical passes
 R44  ce1dd24  GDS             +89.1   0        +10.0    0         0        86,669  -       high-effort synthesis
+R45  6d8da16  sign-off        +93.0   -        +9.4     -         0        86,669  12,157  whole sign-off of R44, FAIL
+R46  3af0a48  release         +93.0   -        +9.4     -         0        86,669  12,157  release run of R44, PASS
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;
@@ -70,8 +72,9 @@ sdc,constrained,exceptions,clocks``); its items all passed, and only the
 pending rows that it had been given failed. R15's area is its utilization
 of 56.9% of the 32,501 um2 core.
 
-``signoff.csv`` holds the main figures of R16 (and of R22, under the ECO's name) as ``signoff run --record``
-wrote them; sign-off's record check compares later runs with it.
+``signoff.csv`` holds the main figures of R45 for ``bayberry_bwp`` (and of
+R22, under the 1.1 ECO's name) as ``signoff run --record`` wrote them;
+sign-off's record check compares later runs with it.
 
 R18 is ``runs/r18_new_tests_on_10.rst``. R19 is ``runs/r19_eco.rst``: its
 cells are the ECO's cells without fill, its slack the ECO's own report, and

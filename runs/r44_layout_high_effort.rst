@@ -5,18 +5,18 @@ The floorplan script of release 1.0 sizes the core from the synthesized
 cells at 52% utilization and a 3:1 aspect, so the die follows the
 synthesized area, and the mended RTL gave 33,925 um2 against the
 specification's 33,070 to 33,740 (R42). Three ways to a smaller netlist
-were tried on the same RTL, each synthesized at four threads:
+were tried on the same RTL, each synthesized at four threads (the synthesis
+settings are named in ``tools/README.rst``):
 
 =========================  ===========  ===========  ==============================
 Synthesis                  cells        area um2     estimate (ideal clocks)
 =========================  ===========  ===========  ==============================
 default (R41)              71,242       15,902.3     -29.3 ps, TNS -51 ps
-``-goal area``             70,826       15,892.0     -
+area goal                  70,826       15,892.0     -
 seed 1, seed 2             71,217,      15,897.0,    -1.4 ps, -41.6 ps
                            70,842       15,899.7
-``-effort high``           68,794       15,755.8     -103.2 ps, TNS -42,290 ps
-``-effort high -goal       68,771       15,753.9     -152.3 ps
-area``
+high effort                68,794       15,755.8     -103.2 ps, TNS -42,290 ps
+high effort and area goal  68,771       15,753.9     -152.3 ps
 =========================  ===========  ===========  ==============================
 
 Only the high effort takes enough area off. Its estimate before layout is

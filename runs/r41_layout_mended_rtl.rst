@@ -58,3 +58,49 @@ global route left no overflow (801 gcell edges over the adjusted capacity,
 all with free tracks). The two runs of the same commit in the development
 clone and the clean clone gave the same markers, cells and timing. R42 is
 the whole sign-off of this layout.
+
+Tests of the mends
+------------------
+
+Each case was run on the RTL of ``266d309`` (release 1.1's) with the new
+bench first, then on the mended RTL (two-state bench, ``+period_ns=1.111``):
+
+=====================  ==================================  ==================
+Case                   1.1 RTL                             mended RTL
+=====================  ==================================  ==================
+``snoop_stamp``        FAIL: each response passed by one   PASS
+                       later read (2 errors)
+``credit_reset``       FAIL: each pool overdrawn at the    PASS, exactly 4
+                       fifth request (32 posted writes     sent, CREDIT_AVAIL
+                       on 4 credits)                       reads 0
+``held_word``          FAIL: tag 0 sent twice, the held    PASS
+                       read's data given to the new read,
+                       17 posted writes on 16 credits
+``cfg_read_reset``     FAIL: 28 of 120 reads acknowledged  PASS, 0 wrong
+                       with 0x0000_0000
+=====================  ==================================  ==================
+
+The reset copies cannot fail in a zero-delay simulation. ``make
+reset-reach`` on the synthesized netlists, in functional mode:
+
+.. code-block:: text
+
+   1.1 RTL (266d309):
+   clear  u_rst_core_in_link.released.RESETN   link_clk   FAIL: asynchronous clear or set in another domain
+          then asynchronously 1265 data pins of link_clk
+   clear  u_rst_link_in_core.released.RESETN   core_clk   FAIL: asynchronous clear or set in another domain
+          then asynchronously 778 data pins of core_clk
+   RESET REACH FAIL: 2 endpoints outside the rule
+
+   mended RTL:
+   clear  u_rst_core_in_link.meta.RESETN       link_clk   synchronizer first stage
+          then asynchronously 1 data pins of link_clk
+   clear  u_rst_link_in_core.meta.RESETN       core_clk   synchronizer first stage
+          then asynchronously 1 data pins of core_clk
+   RESET REACH PASS: each reset reaches another domain only at a synchronizer's first stage
+
+Sign-off's crossing check passed on both (``crossings 13 of 13`` on the
+mended layouts, R42 and R45); its reset scheme judges where the pin lands,
+so it does not tell the two apart. R45 lists ``reset/rst_core_n 8
+crossings`` and the new entry ``synchroniser/u_snoop_fifo.held_offer_n 1
+crossings``.

@@ -99,8 +99,9 @@ reset-reach`` on the synthesized netlists, in functional mode:
           then asynchronously 1 data pins of core_clk
    RESET REACH PASS: each reset reaches another domain only at a synchronizer's first stage
 
-Sign-off's crossing check passed on both (``crossings 13 of 13`` on the
-mended layouts, R42 and R45); its reset scheme judges where the pin lands,
-so it does not tell the two apart. R45 lists ``reset/rst_core_n 8
+Sign-off's crossing check passed on both: 14 of 14 on a DEF written from
+each synthesized netlist alone (1.1 and the mended RTL, before the held-word
+entry was added), and 13 of 13 on the mended layouts (R42, R45). Its reset
+scheme judges where the pin lands, so it does not tell the two apart. R45 lists ``reset/rst_core_n 8
 crossings`` and the new entry ``synchroniser/u_snoop_fifo.held_offer_n 1
 crossings``.

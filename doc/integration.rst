@@ -202,7 +202,9 @@ arrival and must be stable from 5 ns before the next one (a hold budget of
 shift and capture the resets are driven by the tester straight to their
 domains, because ``scan_mode`` bypasses the reset synchronizers. They are
 held inactive around the capture pulses. With the resets inactive, test
-entry and test exit leave every domain reset inactive.
+entry and test exit leave every domain reset inactive. After a reset input
+has been pulsed low in test mode, all three resets must be asserted again,
+with the clocks running, before functional use.
 
 Resets
 ------

@@ -492,6 +492,6 @@ own fast clock, and the synchronized mode follows within three fast cycles.
 least one period later. A domain reset is held low for at least two fast
 cycles after its clocks start, since the synchronizers have no reset. With the
 reset inputs high, a change of ``scan_mode`` leaves every domain out of reset.
-A reset pulsed low in test mode with fewer than two edges of its domain clock
-after it resets the domain again at test exit, until its synchronizer releases
-it. The test protocol and the OCC are in the specification (Clocks and test).
+After a reset input has been pulsed low in test mode, all three resets must
+be asserted again, with the clocks running, before functional use. The test
+protocol and the OCC are in the specification (Clocks and test).

@@ -18,10 +18,10 @@ of state, all in ``bwp_snoop_match`` and ``bwp_snoop_fifo``:
   with its own count before it sends the response.
 
 Because the pipeline reads this state in one cycle and writes it in a later
-one, and the link side runs on its own clock, we checked the scheme with two
-Murphi models, written from the plan while the RTL was being written. This page says what the models hold,
-what they found, the rules that came out of them and the directed tests that
-the testbench takes from them. The rules are requirements on the RTL and
+one, and the link side runs on its own clock, the scheme was checked with
+two Murphi models, written from the plan while the RTL was being written.
+This page says what the models hold, what they found, the rules that came
+out of them and the directed tests that the testbench takes from them. The rules are requirements on the RTL and
 belong in the BAYBERRY-BWP specification (Snoop responses, Scheduling).
 
 The models
@@ -173,39 +173,41 @@ those that came from a counterexample name it.
 Results
 -------
 
-All figures are from one ``make model`` run on the development machine,
-Rumur 2025.02.02, four threads for the runs that must pass and one thread for
-the runs that must fail, so that their traces are shortest traces. Times are
+All figures are from R47, one ``make model`` run on the development
+machine at release 1.3 (``runs/r47_protocol_models.rst``), Rumur 2025.02.02,
+four threads for the runs that must pass and one thread for the runs that
+must fail, so that their traces are shortest traces. Times are
 wall clock for the check alone, without generating and compiling the C. Logs,
 traces and ``summary.txt`` are in ``build/murphi/``.
 
 ==================================  ===========  ============  ======  ======================================
 Run                                 States       Rules fired   Time    Outcome
 ==================================  ===========  ============  ======  ======================================
-``messages``                        6,247,934    23,776,755    187 s   pass
-``pipeline``                        2,150,646    19,160,855    130 s   pass
-``pipeline_egress1``                905,558      8,062,954     53 s    pass
+``messages``                        6,247,934    23,776,755    147 s   pass
+``pipeline``                        2,150,646    19,160,855    82 s    pass
+``pipeline_egress1``                905,558      8,062,954     34 s    pass
 ``messages_retire_at_grant``        975          1,670         0 s     order error (counterexample 1)
 ``messages_stamp_at_read``          10,755       24,188        0 s     order error (counterexample 2)
-``messages_stamp_7bit``             766,033      2,260,335     27 s    order error (counterexample 3)
+``messages_stamp_7bit``             766,033      2,260,335     22 s    order error (counterexample 3)
 ``messages_promoted_credits_only``  26,444       62,695        1 s     grant into a full egress (4)
-``messages_no_promotion``           461,822      1,460,691     43 s    liveness violated (5)
-``pipeline_one_flag``               10,381       47,357        1 s     credit pool below zero (6)
+``messages_no_promotion``           461,822      1,460,691     34 s    liveness violated (5)
+``pipeline_one_flag``               10,381       47,357        0 s     credit pool below zero (6)
 ``pipeline_no_input_bypass``        4,141        16,449        0 s     order error (7)
-``pipeline_no_retire_mask``         526,450      3,928,928     105 s   no progress in drain (8)
+``pipeline_no_retire_mask``         526,450      3,928,928     64 s    no progress in drain (8)
 ``pipeline_ready_late``             166          626           0 s     write with no free entry (9)
-``pipeline_leave_at_retire``        58,480       349,498       9 s     order error (10)
-``pipeline_promoted_credits_only``  3,360        18,076        1 s     egress space below zero (4)
-``pipeline_beat_to_youngest``       62,918       377,608       10 s    data of another write (11)
+``pipeline_leave_at_retire``        58,480       349,498       6 s     order error (10)
+``pipeline_promoted_credits_only``  3,360        18,076        0 s     egress space below zero (4)
+``pipeline_beat_to_youngest``       62,918       377,608       6 s     data of another write (11)
 ==================================  ===========  ============  ======  ======================================
 
 The three runs of the design as decided pass. Every other run switches one
-constant of a model to an alternative that we rejected, or to a fault, and
+constant of a model to an alternative that was rejected, or to a fault, and
 must stop on the stated error. ``make model`` fails if a passing run finds an
 error, a failing run passes or stops on another error, or any run takes more
-than five minutes. The whole target took 19 minutes, about 9 of them
-generating and compiling the C. The message model is the closest to the limit,
-at 187 s in this run and 218 s in the run before it on the same models.
+than five minutes. In R47 the whole target took 11 minutes, about 4 of them
+generating and compiling the C. The message model is the closest to the
+limit, at 147 s in R47; two earlier runs of the same models, before
+release 1.0, took 187 s and 218 s.
 
 Counterexamples
 ---------------

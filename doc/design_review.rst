@@ -68,6 +68,10 @@ end of another run, and each of them also runs alone under its own name.
        the credit check. Its grants are charged.
      - ``isolation``: a rate-zero tenant holds a matching write, and the
        snoop response must reach the link within its bound.
+       ``bucket_floor``, also at the end of ``isolation``: promoted grants
+       take four rate-zero buckets to -1024 tokens, which ``QSTATUS`` must
+       read, and each must climb back at rates of 256, 300, 511 and 200,
+       its held read reaching the link when 1,025 tokens have been added.
    * - R6
      - high
      - About 1,170 bus nets cross the 29 um band under the FIFO rows, which

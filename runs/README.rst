@@ -57,6 +57,7 @@ R44  ce1dd24  GDS             +89.1   0        +10.0    0         0        86,66
 R45  6d8da16  sign-off        +93.0   -        +9.4     -         0        86,669  12,157  whole sign-off of R44, FAIL
 R46  3af0a48  release         +93.0   -        +9.4     -         0        86,669  12,157  release run of R44, PASS
 R47  d718c3a  models          -       -        -        -         -        -       -       protocol models, 15 of 15
+R48  a663f40  bench           -       -        -        -         -        -       -       bucket floor case, 12 of 12
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;

@@ -387,7 +387,7 @@ deficit lasts (deficit-weighted round robin): each round gives a queue
 left. A
 grant costs one token and one deficit unit, promoted or not, so a bucket can
 go below zero. It goes no lower than -1024 whole tokens: a grant that would
-take it below leaves it at -1024 exactly, where ``QSTATUS`` reads ``0xC00``,
+take it below leaves it at -1024 exactly, where ``QSTATUS`` [11:0] reads ``0xC00``,
 and the queue is eligible without promotion again once its refills have
 added 1,025 tokens. With every queue backlogged and unlimited tokens, each queue's
 share of the grants is its weight over the sum of weights, to within one

@@ -58,6 +58,8 @@ R45  6d8da16  sign-off        +93.0   -        +9.4     -         0        86,66
 R46  3af0a48  release         +93.0   -        +9.4     -         0        86,669  12,157  release run of R44, PASS
 R47  d718c3a  models          -       -        -        -         -        -       -       protocol models, 15 of 15
 R48  a663f40  bench           -       -        -        -         -        -       -       bucket floor case, 12 of 12
+R49  145508e  sign-off        +93.0   -        +9.4     -         0        86,669  12,157  whole sign-off, PASS
+R50  145508e  release         +93.0   -        +9.4     -         0        86,669  12,157  release run of R49, PASS
 ===  =======  ==============  ======  =======  =======  ========  =======  ======  ======  ===========================
 
 R03 ran from a working tree between two commits, with a scratch make file;

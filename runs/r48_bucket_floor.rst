@@ -120,3 +120,11 @@ this machine, whose speed varied by about a fifth between repeats.
 Sign-off's description of the bench asks for all runs under 40 seconds
 together; the bench was near that bound before the case and may now pass
 it on this machine.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``a663f40`` with an empty HOME, at the
+lowest priority, passed in 23 minutes: bench 18 of 18 items, coverage and
+mutants passing (the same two survivors), the flow through placement, its
+equivalence, the early sign-off and the floorplan and scan check.
